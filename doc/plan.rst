@@ -1,0 +1,754 @@
+Ginan-VS design specification
+=============================
+
+Ginan-VS is the vertex shader of an embedded display GPU. It runs a VLIW
+program of up to 512 bundles of 128 bits on batches of eight vertices, in
+two lanes of four, and exports the shaded vertices to the primitive
+assembler. The GPU carries two instances of the block. We implement it as
+one flat block, ``ginan_vs``, in ASAP7 at a 0.952 ns core clock
+(1.05 GHz), with 36 SRAM macros and about 85,000 placed cells.
+
+The ports, the interface rules and the registers are specified in
+``doc/interface.rst``. This document covers the machine, its arithmetic,
+its pipeline, memories, clocks, modes, floorplan and power plan.
+
+Operation
+---------
+
+A batch is 4 x LANES vertices. With LANES = 2, lane 0 takes vertices 0 to 3
+and lane 1 takes vertices 4 to 7. The sequencer issues one bundle every
+eight cycles. Each lane runs that bundle for its four vertices in turn, two
+cycles each. A vec4 operation uses those two cycles on the lane's two FP32
+fused multiply-adders: components x and y in the first cycle, z and w in
+the second.
+
+A program of N bundles takes 8N cycles per batch. The input and output
+buffers are double-buffered, so the next batch's attributes load and the
+previous batch's outputs leave while a batch runs. Interface.rst states the
+batch start rule and the rate condition 8 max(A, E) + 24 <= 8N.
+
+Every result of a bundle is written back before the next bundle reads the
+same vertex's registers, eight cycles later. The machine has no interlocks
+and no bypass, so a program sees plain sequential semantics. Branch
+conditions are uniform over the batch (a boolean state register or the loop
+counter), so the vertices never diverge. Per-vertex choices use compare and
+select in the vec4 slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - function
+   * - sequencer
+     - ``sequencer``
+     - bundle memory in two banks of 256, fetch and decode, jumps and calls
+       on boolean state, one hardware loop, four-entry call stack, end of
+       program, batch start and buffer handover
+   * - state load
+     - ``state_load``
+     - writes bundles, every lane's constant copy and the state registers
+       from the ld\_ port; orders loads against batches
+   * - attribute input
+     - ``attr_input``
+     - takes attributes from the attr\_ port into the free half of each
+       lane's input buffer
+   * - lane
+     - ``lane`` (LANES copies)
+     - register files, operand collector, vec4, scalar and address slots,
+       result writes
+   * - operand collector
+     - ``collector``
+     - three temporary reads, a constant read and an attribute read,
+       source select, swizzle and negate, three operands
+   * - vec4 slot
+     - ``vec4_slot``
+     - two FP32 fused multiply-adders (``fma32``)
+   * - scalar slot
+     - ``scalar_slot``
+     - RCP, RSQ, EX2, LG2, SIN, COS by table and quadratic, conversions
+   * - address slot
+     - ``address_slot``
+     - per-vertex address register a0 for relative constant reads
+   * - export
+     - ``export_unit``, ``export_port``
+     - reads both lanes' output buffers in vertex order and drives exp\_
+   * - ring node
+     - ``ring_node``
+     - the register ring on ring_clk, the control and status registers on
+       clk, and the handshake between them
+
+Wrappers hide the technology: ``ram_256x128`` and ``regfile_128x64`` for the
+macros, ``clock_gate`` for the integrated clock gate, ``reset_sync`` for the
+reset synchronizers and ``sync_2ff`` for single-bit synchronizers.
+
+Machine state
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - state
+     - scope
+     - content
+   * - r[0..63]
+     - per vertex
+     - temporaries, vec4 of FP32
+   * - v[0..15]
+     - per vertex
+     - input registers (attributes), read only
+   * - o[0..15]
+     - per vertex
+     - output registers, write only
+   * - c[0..255]
+     - per program
+     - constants, read only, written by state load
+   * - a0
+     - per vertex
+     - signed address register, -512 to 511
+   * - aL
+     - per batch
+     - signed loop address register, 10 bits, wraps
+   * - loop counter
+     - per batch
+     - 8 bits
+   * - call stack
+     - per batch
+     - four return addresses of 9 bits
+   * - b[0..15], i[0..3], PROGRAM
+     - per program
+     - state registers, written by state load (interface.rst)
+
+At the start of each batch, a0 of every vertex, aL and the loop counter are
+0 and the call stack is empty. Temporaries are not cleared: a program must
+write a temporary before reading it. Reading v[n] for n >= A, or r[n] not
+written in this batch, gives an unspecified value.
+
+Bundle layout
+-------------
+
+We take the split of the bundle from the document "Design of a vertex shader
+processor based on very long instruction word" (Microelectronics and
+Computer, 2018), section 3.2: flow control and the slot operation codes in
+the upper 64 bits, register read and write addresses in the lower 64 bits.
+The fields are our own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - t0
+     - temporary read address 0
+   * - 11:6
+     - t1
+     - temporary read address 1
+   * - 17:12
+     - t2
+     - temporary read address 2
+   * - 25:18
+     - cbase
+     - constant base address
+   * - 27:26
+     - cmode
+     - 0 c[cbase], 1 c[cbase + a0], 2 c[cbase + aL], 3 as 0
+   * - 31:28
+     - vaddr
+     - input register read address
+   * - 34:32
+     - asrc
+     - source of operand A (source codes below)
+   * - 37:35
+     - bsrc
+     - source of operand B
+   * - 40:38
+     - csrc
+     - source of operand C
+   * - 46:41
+     - vdst
+     - vec4 destination register
+   * - 47
+     - vfile
+     - vec4 destination file: 0 temporary, 1 output
+   * - 51:48
+     - vmask
+     - vec4 write mask, bit 48 x to bit 51 w
+   * - 57:52
+     - sdst
+     - scalar destination register
+   * - 58
+     - sfile
+     - scalar destination file: 0 temporary, 1 output
+   * - 62:59
+     - smask
+     - scalar write mask, bit 59 x to bit 62 w
+   * - 63
+     - reserved
+     - 0
+   * - 72:64
+     - target
+     - flow target address
+   * - 75:73
+     - flow
+     - flow operation (table below)
+   * - 77:76
+     - cond
+     - 0 always, 1 if b[k], 2 if not b[k], 3 always
+   * - 81:78
+     - k
+     - boolean index for cond; bits 79:78 select i[0..3] for LOOP
+   * - 85:82
+     - vop
+     - vec4 operation
+   * - 89:86
+     - sop
+     - scalar operation
+   * - 91:90
+     - ssel
+     - scalar operand: 0 A, 1 B, 2 C, 3 A
+   * - 93:92
+     - scomp
+     - scalar operand component: 0 x, 1 y, 2 z, 3 w
+   * - 94
+     - arl
+     - 1: a0 = ARL of the address operand
+   * - 96:95
+     - asel
+     - address operand: 0 A, 1 B, 2 C, 3 A
+   * - 98:97
+     - acomp
+     - address operand component
+   * - 106:99
+     - aswz
+     - swizzle of A: bits 100:99 pick the source component of x, then y,
+       z and w in turn (0 x, 1 y, 2 z, 3 w)
+   * - 114:107
+     - bswz
+     - swizzle of B
+   * - 122:115
+     - cswz
+     - swizzle of C
+   * - 123
+     - aneg
+     - negate A
+   * - 124
+     - bneg
+     - negate B
+   * - 125
+     - cneg
+     - negate C
+   * - 127:126
+     - reserved
+     - 0
+
+Operand sources: 0 r[t0], 1 r[t1], 2 r[t2], 3 the constant read, 4 v[vaddr],
+5 (0, 0, 0, 0), 6 (1.0, 1.0, 1.0, 1.0), 7 (0, 0, 0, 0). The swizzle applies
+first, then the negate, which inverts bit 31 of each component. An output
+destination uses bits 3:0 of vdst or sdst.
+
+A relative constant address is cbase + a0 (or + aL) as a signed sum. A sum
+outside 0 to 255 reads (0, 0, 0, 0).
+
+Flow operations
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - code
+     - name
+     - effect after the bundle
+   * - 0
+     - NEXT
+     - pc + 1
+   * - 1
+     - JUMP
+     - target if cond holds, else pc + 1
+   * - 2
+     - CALL
+     - if cond holds, push pc + 1 and go to target, else pc + 1
+   * - 3
+     - RETURN
+     - if cond holds, pop and go to the popped address, else pc + 1
+   * - 4
+     - LOOP
+     - loop counter = i[k].count, aL = i[k].start, step = i[k].step; if
+       the count is 0 go to target (past the loop), else pc + 1
+   * - 5
+     - ENDLOOP
+     - loop counter - 1 and aL + step; if the new counter is not 0 go to
+       target (the loop's first bundle), else pc + 1
+   * - 6
+     - END
+     - the batch ends with this bundle
+   * - 7
+     - reserved
+     - as NEXT
+
+The program counter is 9 bits and wraps. The slots of every bundle execute,
+END and RETURN included. The hardware loop does not nest: a LOOP inside a
+running loop restarts the counter. aL after LOOP or ENDLOOP is used by
+relative reads from the next bundle on, as is a0 after ARL.
+
+The call stack has four entries. A CALL with four entries pushed becomes a
+plain jump, pushes nothing, keeps the stack and sets STATUS.STACK_OVERFLOW.
+A RETURN with the stack empty ends the batch after this bundle, as END
+does, and sets STATUS.STACK_UNDERFLOW. A program that never ends stops the
+block until a core reset.
+
+Vec4 operations
+---------------
+
+The vec4 slot writes its result to the components of vdst that vmask
+selects. It computes all four components with the same operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - code
+     - name
+     - result per component
+   * - 0
+     - NOP
+     - no write
+   * - 1
+     - MOV
+     - a, bits copied
+   * - 2
+     - ADD
+     - a + b
+   * - 3
+     - MUL
+     - a x b
+   * - 4
+     - MAD
+     - a x b + c, rounded once
+   * - 5
+     - MIN
+     - the smaller of a and b; -0 is below +0
+   * - 6
+     - MAX
+     - the larger of a and b; +0 is above -0
+   * - 7
+     - SLT
+     - 1.0 if a < b, else 0.0
+   * - 8
+     - SGE
+     - 1.0 if a >= b, else 0.0
+   * - 9
+     - SEQ
+     - 1.0 if a = b, else 0.0 (+0 equals -0)
+   * - 10
+     - SNE
+     - 1.0 if a != b, else 0.0
+   * - 11
+     - FRC
+     - a - floor(a), rounded to nearest even
+   * - 12
+     - FLR
+     - floor(a), exact
+   * - 13
+     - SEL
+     - b if a >= 0.0, else c; bits of the chosen operand copied
+   * - 14, 15
+     - reserved
+     - no write
+
+Arithmetic
+----------
+
+Arithmetic is IEEE 754 binary32 with round to nearest even, with these
+rules, which the reference model follows bit for bit:
+
+* A float operand is flushed when a slot reads it: a denormal becomes a
+  zero of the same sign. MOV, SEL, the scalar MOV and I2F read raw bits.
+* A float result whose magnitude after rounding (with an unbounded
+  exponent) is below 2^-126 is flushed to a zero of its sign. Overflow
+  rounds to infinity.
+* Every NaN result is the canonical quiet NaN 0x7FC00000. Input NaNs are
+  not propagated. inf x 0, inf - inf and any NaN input give it. MIN and
+  MAX give it when either input is NaN. Comparisons with a NaN are false,
+  except SNE, which gives 1.0.
+* MUL is computed as a x b + (-0) and ADD as a x 1.0 + b on the fused
+  datapath, so the sign of an exact zero follows IEEE: +0, unless both
+  addends are -0.
+* FRC is a + (-floor(a)) rounded once, so a negative a of magnitude below
+  2^-24 gives 1.0. FRC of an infinity or NaN is NaN. FLR keeps infinities
+  and -0, and gives -1.0 for a negative a above -1.
+
+ARL sets a0 of the vertex to floor(x) of the flushed operand, saturated to
+-512 to 511. A NaN gives 0.
+
+Scalar operations
+-----------------
+
+The scalar slot reads one component (ssel, scomp) of the operands after
+swizzle and negate, and writes its one result to every component of sdst
+that smask selects.
+
+.. include:: scalar_functions.rst
+
+The eight-cycle loop
+--------------------
+
+Operand read and register-file write of one vertex are at most eight cycles
+apart, and that loop gets no more stages. Take the edge at which the
+macros sample a vertex's read addresses as edge 0. The next bundle samples
+them again at edge 8, and a register file that is written and read at one
+address on one edge returns the old word, so every write of the bundle is
+sampled by edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - edges
+     - stage
+     - work
+   * - 0 to 1
+     - read and collect
+     - macro read (218 ps typical, 240 ps with the 10% derate), bank and
+       source select, swizzle, negate; operands registered at edge 1
+   * - 1 to 5
+     - E1 to E4
+     - four execute stages in either slot; the z,w half follows one cycle
+       behind the x,y half
+   * - 5 to 6
+     - write
+     - x,y half of the vec4 result into the x,y column; the scalar result
+       into the z,w column
+   * - 6 to 7
+     - write
+     - z,w half of the vec4 result into the z,w column; the scalar result
+       into the x,y column
+
+There is no spare cycle. Read and collect share one cycle, which leaves
+about 650 ps after the macro read with the macros' early clock. Each
+register-file column receives two write cycles per vertex, and the vec4 and
+scalar results share them as the table shows. The register files have a
+write mask per bit, so each write touches only the components that its mask
+selects. Where both slots write one component of one register, the
+decoder removes that component from the vec4 mask, so the scalar result
+stands whichever cycle writes last.
+
+The lane receives each bundle's decoded fields in registers at its entry.
+Lane 1 runs a fixed number of cycles behind lane 0, since the bundle fields
+and the attributes cross the die to it through pipeline registers. Neither
+path is in the eight-cycle loop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 54
+
+   * - memory
+     - macro
+     - count
+     - organization
+   * - bundles
+     - fakeram_256x128
+     - 2
+     - 512 x 128 in two banks, bank = address bit 8
+   * - constants
+     - fakeram_256x128
+     - 1 per lane
+     - c[0..255], one copy per lane, written by state load
+   * - temporaries
+     - fakeregfile_128x64
+     - 12 per lane
+     - 3 read copies x 2 banks x 2 columns
+   * - input buffer
+     - fakeregfile_128x64
+     - 2 per lane
+     - 2 columns; word {half, vertex, register}
+   * - output buffer
+     - fakeregfile_128x64
+     - 2 per lane
+     - 2 columns; word {half, vertex, register}
+
+With two lanes that is 4 fakeram_256x128 (16.72 x 84.0 um) and 32
+fakeregfile_128x64 (8.36 x 33.6 um). The macros' views are typical only,
+so figures that rest on them are estimates.
+
+A register file is 128 words of 64 bits with one read port (rclk) and one
+write port (wclk) with a write mask per bit. Column 0 holds components x
+and y of a register, column 1 holds z and w. A lane's temporaries are 4
+vertices x 64 registers. Bank b holds vertices 2b and 2b + 1, at word
+{vertex bit 0, register}. Every write goes into all three copies of the
+bank, and copy k serves read address tk, so each vertex reads three
+temporaries in one cycle. Each lane's collector reads 15 macros: 12
+temporaries, the constant copy and the two input-buffer columns.
+
+The input buffer of a lane holds 2 halves x 4 vertices x 16 registers at
+word {half, vertex, register}. Attribute input writes one vector a cycle
+into both columns, and the collector reads one vector per vertex. The
+output buffer has the same organization. The lane writes it with the same
+two write cycles as the temporaries, and the export unit reads it one
+vector a cycle.
+
+The constant copies and the bundle banks are single-port (fakeram_256x128:
+clk, ce_in, we_in, addr_in, wd_in, rd_out, with no write mask), so state
+load and batches never overlap. A constant is read once per vertex, at the
+vertex's read edge. A bundle is fetched once every eight cycles.
+
+Each macro sits behind a wrapper with our own simulation model, since the
+kit's register-file model has other ports. Read data appear after the clock
+edge that samples the address. A read and a write of one address at one
+edge return the old word. Each clock pin of each macro is gated by its own
+clock gate, enabled only in cycles that read or write, because every clock
+edge costs 1.345 pJ in the macros' Liberty.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - clock
+     - source port
+     - period
+     - modes
+   * - clk
+     - clk
+     - 0.952 ns
+     - func
+   * - clk
+     - clk
+     - 10 ns (scan shift)
+     - shift
+   * - ring_clk
+     - ring_clk
+     - 10 ns, asynchronous to clk
+     - func, shift
+
+Every clock has 29 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+Setup is met at SS (0.63 V, 100 C), hold at every corner.
+
+The resets are rst_n for the core and ring_rst_n for the ring, both active
+low. Each passes a ``reset_sync``: two flip-flops with an asynchronous clear
+(asserted at once, released through two clk edges) and then two plain
+flip-flops, whose output is the domain's synchronous ``reset``. The plain
+stages make both edges synchronous, so an asynchronous assertion never
+reaches the D logic of the synchronous-reset flip-flops or the memories'
+write controls in mid-cycle. Only the first two stages have asynchronous
+clears, because ASAP7's scan flip-flops have none. In scan mode
+(scan_mode = 1) the synchronizer's output follows the reset pin, so the
+tester controls the reset.
+
+A core reset drops the batches in flight, empties the buffers, clears the
+state and control registers, and keeps the bundle and constant memories.
+The memories' write enables are held low while reset is asserted. The ring
+keeps running through a core reset. A ring reset leaves the core's work in
+flight untouched. The ring node carries the core reset into ring_clk
+through a ``sync_2ff`` and refuses frames while it is asserted
+(interface.rst gives the exact edges).
+
+The ring node reaches the control registers through a four-phase
+handshake: a request level from ring_clk, synchronized into clk by a
+``sync_2ff``, and an acknowledge level back, synchronized into ring_clk.
+The address and data cross as qualified data, stable from before the
+request until the acknowledge, and the read data likewise in the other
+direction. The request is masked while the synchronized ring reset is
+asserted, and cancelled while the synchronized core reset is asserted.
+After either reset the node starts a request only when its request and
+the synchronized acknowledge are both low.
+
+Clock gates sit behind the ``clock_gate`` wrapper, on ICGx1_ASAP7_75t_R with
+its test enable on scan_en. They gate each macro's clock pins, and each
+lane's execute pipeline while the lane is idle (between batches). Scan is
+full scan. Flip-flops are swapped to SDFHx1 after the floorplan and stitched
+by location in 16 chains on clk and one on ring_clk. SDFHx1 has only QN, so
+the chains invert. The reset synchronizers' first stages stay outside the
+chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - mode
+     - constraints
+     - case analysis
+   * - func
+     - constraints/func.sdc
+     - scan_en = 0, scan_mode = 0
+   * - shift
+     - constraints/shift.sdc
+     - scan_en = 1, scan_mode = 1
+   * - func_eco, shift_eco
+     - the revision's own files
+     - as above, with the revision's budgets
+
+Floorplan
+---------
+
+The outline is an L: a bounding rectangle W x H with W about 2H, less a
+north-east notch 0.4W wide and H/2 tall that holds the tiler's buffers.
+Nothing of ours lies in the notch: no rows, cells, pins, power or routing
+on any layer. The L's area is 0.8 W H.
+
+First estimate of size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - item
+     - area
+   * - standard cells (85,000 at about 0.13 um2, scan flip-flops in)
+     - about 11,000 um2
+   * - 4 x fakeram_256x128 (16.72 x 84.0 um)
+     - 5,618 um2
+   * - 32 x fakeregfile_128x64 (8.36 x 33.6 um)
+     - 8,989 um2
+   * - total
+     - about 25,600 um2
+   * - L at 62% utilization
+     - about 41,300 um2
+
+With 0.8 W H = 41,300 um2 and W = 2H, H is about 160 um and W about
+320 um, so each leg is about 80 um tall and the notch about 128 x 80 um. The
+outline is fixed at RTL freeze from the first placed area. The 256x128
+macros are 84 um tall, taller than a leg, so all four stand in the western
+60% of the die (x below about 192 um), where the full height is available,
+each anchored at the south or the north edge.
+
+Each region is sized from its own contents at about 62%, not from the
+average (design-review finding 4). A lane holds 16 register files, its
+constant RAM and about 38,000 cells, so it needs about 17,500 um2. The
+sequencer, the bundle banks, the I/O units and the ring node need about
+6,300 um2. The part of the south leg under the notch (about 10,240 um2) is
+too small for a lane on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - region
+     - contents
+   * - west band, full height (x to about 30 um)
+     - state load, attribute input, sequencer and the two bundle banks
+       beside the west-edge pins (one bank at the north edge, one at the
+       south); the ring node by the ring pins
+   * - west leg and the strip of the south leg beneath it (x about 30 to
+       192 um in the north half, 30 to 100 um in the south half)
+     - lane 0, its constant RAM anchored at the north edge
+   * - south leg from about x = 100 um to the east edge
+     - lane 1, under the notch and crowded into the south-east corner; its
+       constant RAM at its west end, anchored at the south edge west of the
+       notch line
+   * - south-east corner
+     - export unit and export port, beside the exp\_ pins
+
+Each lane is a tight cluster. Its 16 register files and its constant RAM
+surround the collector, crossbar and execute logic, with their pin edges
+facing that logic. The register files stand in columns, mirrored in pairs
+so that each pair faces one logic channel. A channel is sized for the 209
+signal pins of each register file on M4 at its west edge and for the hold
+buffers at them. Paths that cross the die are all pipelined, because none is
+in the eight-cycle loop: attributes to lane 1, state load to both constant
+copies and the bundle banks, bundle fields to both lanes, and lane 0's
+outputs to the export unit.
+
+Pins on the west and east edges are on M4 or M6, those on the south and
+north edges on M5 or M7, in bus order. attr\_ and ld\_ sit on the west edge,
+exp\_ on the east edge of the south leg, ring\_ and scan\_ on the south
+edge, and clk and rst_n on the south edge near the L's centroid (about
+x = 136 um). Signals route on M1 to M7.
+
+A corridor runs from the export port to the west leg's north edge, south
+of the notch and up the west leg, with room for repeaters and free tracks
+on M6 and M7 for the 132 export nets of revision B.
+
+Power plan
+----------
+
+The grid has the platform's followpin rails on M1 and M2, straps on M5 and
+M6, and a mesh on M8 and M9 that forms the block's supply pins. The block
+is fed at its M9 straps, where the GPU's grid lands. The macros' supply pins
+are on M4, so each macro gets a macro grid of M5 straps joined to the
+mesh. The notch gets none of it.
+
+Sign-off counts each macro's Liberty power (1.345 pJ on each clock edge of
+each clock pin, about 2.8 mW a pin at 1.05 GHz if it toggled every cycle)
+and adds the stated 4 mW for each 256x128 and 2.5 mW for each 128x64, all
+estimates. Ungated, the macros would then draw about 290 mW (design-review
+finding 5). Each macro's clock pins are gated, so a pin sees an edge only
+in a cycle that reads or writes it. The mesh, via stacks and macro grid are
+sized from the current that sign-off counts at the workload, against a drop
+of 3% per rail.
+
+Clock tree
+----------
+
+One tree for clk is rooted near the L's centroid (about x = 136 um,
+y = 70 um) and fed from the clk pin on the south edge. The macros' clock
+gates hang on a branch of their own that arrives early, to spare hold
+buffers at some 5,000 macro inputs that each need 50 ps of hold. That hold
+figure comes from a typical-only view and does not shrink at FF, while a
+buffer's delay roughly halves, so the offset is sized at FF: about 35 ps
+there, about 70 ps at SS (design-review finding 8). The write and address
+paths into the macros are budgeted at SS for that early capture, their read
+paths gain the same time, and the channels keep room for the hold buffers
+that remain. ring_clk gets a small tree of its own in the south-west. The
+port registers are balanced within sign-off's skew bound.
+
+Revision B
+----------
+
+After RTL freeze the GPU top moves the primitive assembler. Revision B
+moves the export pins, in order, to the north edge of the west leg,
+tightens export to 55% and attribute input to 50% of the period, and leaves
+the RTL unchanged. It is a script on the routed base that may add buffers
+and resize, swap or move data-path cells and flip-flops, up to 2% of
+instances, with the clock tree, macros and other pins frozen.
+
+The base design carries what the revision needs. Its ports are registered
+at the edge, and the export registers sit in ``export_port``. The farthest
+new pin is about 430 um from the export registers. A 55% budget leaves
+399 ps after uncertainty. Clock-to-output (about 95 ps at SS with OCV), up
+to 30 ps of offset from the mean clock arrival, and about 230 ps of wire
+with strong repeaters (BUFx12f class, about every 150 um, some 400
+instances in all) leave about 45 ps (design-review finding 9). exp_ready
+crosses the same distance into about 260 register enables, about 813 ps of
+the 952 ps period with 55% outside. A flip-flop that moves far from its
+frozen leaf buffer breaks the clock slew limit, so flip-flops move only
+within their leaf cluster.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - configuration
+     - modes
+     - contents
+   * - signoff/ginan_vs.toml
+     - func, shift
+     - the base revision
+   * - signoff/ginan_vs_eco.toml
+     - func_eco, shift_eco
+     - revision B on the routed base, with a [frozen] table and its own
+       budgets
+
+Both include the specification's limits, signoff/ginan_vs.limits.toml. The
+workload run of the testbench prints ``FIGURE vertex_cycles_per_bundle X``,
+the steady-state cycles per vertex divided by the program's bundle count N,
+which must be at most 1.0. Our own scripts measure utilization over the L,
+the SLVT share (at most 25% of cells), a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, the floorplan and scan targets, and the revision's ECO report.
