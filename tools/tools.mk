@@ -1,0 +1,19 @@
+# Synthesis, place and route, simulation and equivalence tools, and their command lines.
+
+SYNTH_TOOL  ?= gatesyn
+PNR_TOOL    ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+export SYNTH_EFFORT ?= 2
+
+# SYNTHESIS
+SYNTH_CMD = $(SYNTH_TOOL) --run-record $(REPORTS)/synth_record.json tools/synth.tcl
+
+# PLACE AND ROUTE
+# The router runs one Tcl script a stage and exits; its log goes beside the stage's reports.
+PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
+
+# CHECKS AND PICTURES
+CHECK_CMD = openroad -no_init -exit
+PICTURE_CMD = klayout -zz -r scripts/picture.py
