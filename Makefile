@@ -1,0 +1,112 @@
+DESIGN := ginan_vs
+THREADS ?= 8
+export DESIGN THREADS
+
+include tools/tools.mk
+
+# PLATFORM
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+FLAVOURS := LVT RVT SLVT
+corner_libs = $(foreach flavour,$(FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
+export SLOW_LIB_FILES := $(strip $(call corner_libs,SS))
+export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+export MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEF := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+# The platform's small cells crowd the pins. DFFHQx4 has no scan twin.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# Scan flops come in after the floorplan, and clock gates only where the RTL places them.
+export SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
+
+# DESIGN
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+export SDC_FILE := constraints/func.sdc
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# FLOORPLAN AND PLACEMENT SETTINGS
+export DIE_WIDTH ?= 320
+export DIE_HEIGHT ?= 160
+export PLACE_DENSITY ?= 0.60
+
+RESULTS := build/$(DESIGN)
+REPORTS := $(RESULTS)/reports
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export SYNTH_NETLIST := $(RESULTS)/1_synth.v
+export SYNTH_REPORTS := $(REPORTS)
+
+.PHONY: synth floorplan place cts route picture check check-cases clean FORCE
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+picture: $(RESULTS)/place.png
+
+# STAGE STAMPS
+# A stage reruns when the content of its inputs or its settings change, not their dates. Its stamp holds their hash
+# and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D) $(REPORTS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_SETTINGS = $(SYNTH_CMD) $(RTL_FILES) $(SYNTH_DONT_USE) $(SLOW_LIB_FILES)
+PNR_SETTINGS = $(PNR_CMD) $(DONT_USE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+
+$(RESULTS)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_SETTINGS))
+$(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
+$(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
+$(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/clock.tcl,$(PNR_SETTINGS))
+$(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/route.tcl,$(PNR_SETTINGS))
+
+# STAGES
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp
+	SDC_FILE=$(SDC_FILE) $(SYNTH_CMD) > $(REPORTS)/1_synth.log 2>&1 || { tail -20 $(REPORTS)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(REPORTS)/1_synth.log || true
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.stamp
+	NETLIST_IN=$(RESULTS)/1_synth.v $(PNR_CMD) flow/floorplan.tcl > $(REPORTS)/2_floorplan.log 2>&1 || { tail -20 $(REPORTS)/2_floorplan.log; exit 1; }
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_place.stamp
+	DB_IN=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(REPORTS)/3_place.log 2>&1 || { tail -20 $(REPORTS)/3_place.log; exit 1; }
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
+	DB_IN=$(RESULTS)/3_place.odb $(PNR_CMD) flow/clock.tcl > $(REPORTS)/4_cts.log 2>&1 || { tail -20 $(REPORTS)/4_cts.log; exit 1; }
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
+	DB_IN=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(REPORTS)/5_route.log 2>&1 || { tail -20 $(REPORTS)/5_route.log; exit 1; }
+
+# PICTURE AND CHECKS
+# The picture is drawn by the layout viewer, because the timer's own image writer fails on this machine.
+$(RESULTS)/place.png: $(RESULTS)/3_place.odb
+	$(PICTURE_CMD) -rd def=$(RESULTS)/3_place.def -rd image=$@ > $(REPORTS)/picture.log 2>&1
+
+check: $(RESULTS)/3_place.odb
+	DEF_IN=$(RESULTS)/3_place.def $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# The check must reject a floorplan that breaks its rules.
+check-cases:
+	@mkdir -p $(REPORTS)
+	! DEF_IN=tests/cases/floorplan_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_cases.log 2>&1
+	@grep FAIL $(REPORTS)/check_cases.log
+
+clean:
+	rm -rf $(RESULTS)

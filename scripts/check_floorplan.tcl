@@ -1,0 +1,420 @@
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# SETTINGS
+set util_max [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 0.63}]
+set region_max 0.80
+set min_channel 10.0
+set centroid_reach 10.0
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+# DESIGN
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+proc box {rect} {
+  return [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {min($ax1, $bx1) - max($ax0, $bx0) > 1e-3 && min($ay1, $by1) - max($ay0, $by0) > 1e-3}]
+}
+
+# OUTLINE
+# The die must be an L whose one inner corner is the notch's south-west corner.
+set text [read [open $::env(DEF_IN)]]
+if {![regexp {DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;} $text -> points]} {
+  fail "no DIEAREA in $::env(DEF_IN)"
+  exit 1
+}
+set vertices [lmap {x y} [regexp -all -inline {\-?\d+} $points] {list [um $x] [um $y]}]
+set xs [lmap v $vertices {lindex $v 0}]
+set ys [lmap v $vertices {lindex $v 1}]
+set width [tcl::mathfunc::max {*}$xs]
+set height [tcl::mathfunc::max {*}$ys]
+set inner {}
+foreach vertex $vertices {
+  lassign $vertex x y
+  if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+    lappend inner $vertex
+  }
+}
+if {[llength $vertices] != 6 || [llength $inner] != 1} {
+  fail "die is not an L: [llength $vertices] vertices"
+  exit 1
+}
+lassign [lindex $inner 0] notch_x notch_y
+set notch [list $notch_x $notch_y $width $height]
+if {abs($notch_x / $width - 0.6) > 0.02 || abs($notch_y / $height - 0.5) > 0.02} {
+  fail "notch corner at ($notch_x, $notch_y), not at (0.6 W, H/2) of $width x $height"
+} elseif {abs($width / $height - 2.0) > 0.25} {
+  fail "die $width x $height um is not about twice as wide as tall"
+} else {
+  pass "L outline $width x $height um, notch from ($notch_x, $notch_y)"
+}
+
+# NOTCH
+set found {}
+foreach row [$block getRows] {
+  if {[overlaps [box [$row getBBox]] $notch]} {
+    lappend found "row [$row getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [box [$inst getBBox]] $notch]} {
+    lappend found "instance [$inst getName]"
+  }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set shape_box [box $shape]
+      lassign $shape_box x0 y0 x1 y1
+      if {[overlaps $shape_box $notch] || ($x1 > $notch_x && $y1 > $notch_y - 1e-3 && $x0 < $width && $y0 >= $notch_y - 1e-3)
+          || ($y1 > $notch_y && $x1 > $notch_x - 1e-3 && $x0 >= $notch_x - 1e-3)} {
+        lappend found "pin [$term getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlaps [box $shape] $notch]} {
+        lappend found "supply wire of [$net getName] on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [overlaps [box [$wire getBBox]] $notch]} {
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [overlaps [box [$shape getBox]] $notch]} {
+        lappend found "wire of [$net getName]"
+        break
+      }
+    }
+  }
+}
+if {[llength $found]} {
+  fail "[llength $found] objects in the notch, first [lrange $found 0 4]"
+} else {
+  pass "notch empty of rows, cells, pins and wires"
+}
+
+# MACROS
+# Pins are on the left edge of each macro, so R0 and MX face west and MY and R180 face east.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ {} / .} [$inst getName]] $inst
+  }
+}
+lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set bank_east 0
+set lane1_west $width
+dict for {name inst} $macros {
+  lassign [box [$inst getBBox]] x0 y0 x1 y1
+  if {[string match u_sequencer.* $name]} {
+    set bank_east [expr {max($bank_east, $x1)}]
+  }
+  if {[string match {lane_gen\[1\].u_lane.u_const.*} $name]} {
+    set lane1_west $x0
+  }
+}
+set bad {}
+dict for {name inst} $macros {
+  set macro_box [box [$inst getBBox]]
+  lassign $macro_box x0 y0 x1 y1
+  set orientation [$inst getOrient]
+  set tall [expr {$y1 - $y0 > $notch_y}]
+  if {$orientation ni {R0 MX MY R180}} {
+    lappend bad "$name turned $orientation"
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend bad "$name not fixed"
+  }
+  if {$x0 < $core_x0 - 1e-3 || $y0 < $core_y0 - 1e-3 || $x1 > $core_x1 + 1e-3 || $y1 > $core_y1 + 1e-3} {
+    lappend bad "$name outside the core"
+  }
+  if {$tall && ($x1 > $notch_x || (abs($y0 - $core_y0) > 0.5 && abs($y1 - $core_y1) > 0.5))} {
+    lappend bad "$name is taller than a leg but not on the north or south edge west of the notch"
+  }
+  if {[string match u_sequencer.* $name] && $x1 > 0.2 * $width} {
+    lappend bad "$name outside the west band"
+  }
+  if {[string match {lane_gen\[0\].*} $name] && ($x1 > $notch_x || ($y1 < $notch_y && $x0 > $lane1_west))} {
+    lappend bad "$name outside lane 0's west leg and strip"
+  }
+  if {[string match {lane_gen\[1\].*} $name] && ($x0 < $lane1_west - 1e-3 || ($y1 > $notch_y && $x1 > $notch_x))} {
+    lappend bad "$name outside lane 1's south leg"
+  }
+
+  # The pin edge needs a channel of logic in front of it, free of other macros.
+  set faces_east [expr {$orientation in {MY R180}}]
+  set edge [expr {$faces_east ? $x1 : $x0}]
+  set reach [expr {$faces_east ? $core_x1 - $edge : $edge - $core_x0}]
+  dict for {other other_inst} $macros {
+    lassign [box [$other_inst getBBox]] ox0 oy0 ox1 oy1
+    if {$other eq $name || min($y1, $oy1) - max($y0, $oy0) <= 0} {
+      continue
+    }
+    if {$faces_east && $ox0 >= $edge - 1e-3} {
+      set reach [expr {min($reach, $ox0 - $edge)}]
+    } elseif {!$faces_east && $ox1 <= $edge + 1e-3} {
+      set reach [expr {min($reach, $edge - $ox1)}]
+    }
+  }
+  if {$reach < $min_channel} {
+    lappend bad "$name pins face only [format %.1f $reach] um of channel"
+  }
+}
+if {[dict size $macros] != 36} {
+  fail "[dict size $macros] macros, not 36"
+}
+if {[llength $bad]} {
+  fail "[llength $bad] macro faults: [lrange $bad 0 5]"
+} else {
+  pass "[dict size $macros] macros fixed, upright or mirrored, in their regions, pins facing channels of $min_channel um or more"
+}
+
+# UTILIZATION
+# Cells, taps and macros over the L's core, and standard cells over the free area of each region.
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - ($notch_x - $core_x0)) * ($core_y1 - ($notch_y - $core_y0))}]
+set used 0.0
+set regions [dict create \
+  "west band" [list $core_x0 $core_y0 $bank_east $core_y1] \
+  "lane 0 west leg" [list $bank_east $notch_y $notch_x $core_y1] \
+  "lane 0 strip" [list $bank_east $core_y0 $lane1_west $notch_y] \
+  "lane 1 south leg" [list $lane1_west $core_y0 $core_x1 $notch_y]]
+dict for {region area} $regions {
+  dict set cells $region 0.0
+  lassign $area x0 y0 x1 y1
+  dict set free $region [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set inst_box [box [$inst getBBox]]
+  lassign $inst_box x0 y0 x1 y1
+  dict for {region region_box} $regions {
+    lassign $region_box rx0 ry0 rx1 ry1
+    set overlap [expr {max(0.0, min($x1, $rx1) - max($x0, $rx0)) * max(0.0, min($y1, $ry1) - max($y0, $ry0))}]
+    if {[$master isBlock]} {
+      dict set free $region [expr {[dict get $free $region] - $overlap}]
+    } else {
+      dict set cells $region [expr {[dict get $cells $region] + $overlap}]
+    }
+  }
+}
+set utilization [expr {$used / $core_area}]
+if {$utilization > $util_max} {
+  fail "utilization [format %.1f [expr {100 * $utilization}]]% over the L, above [format %.0f [expr {100 * $util_max}]]%"
+} else {
+  pass "utilization [format %.1f [expr {100 * $utilization}]]% over the L's core of [format %.0f $core_area] um2"
+}
+dict for {region area} $regions {
+  set density [expr {[dict get $cells $region] / max(1.0, [dict get $free $region])}]
+  if {$density > $region_max} {
+    fail "$region: cells fill [format %.1f [expr {100 * $density}]]% of its free area"
+  } else {
+    pass "$region: cells fill [format %.1f [expr {100 * $density}]]% of its free area"
+  }
+}
+
+# PINS
+# Interfaces by prefix: edge, layers and, for the export bus, bit order along the edge.
+set sides {
+  attr_  {west {M4 M6}}
+  ld_    {west {M4 M6}}
+  exp_   {east {M4 M6}}
+  ring_  {south {M5 M7}}
+  scan_  {south {M5 M7}}
+  clk    {south {M5 M7}}
+  rst_n  {south {M5 M7}}
+  VDD    {top {M8 M9}}
+  VSS    {top {M8 M9}}
+}
+set bad {}
+set export {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set rule {}
+  dict for {prefix entry} $sides {
+    if {[string match $prefix* $name]} {
+      set rule $entry
+      break
+    }
+  }
+  if {$rule eq {}} {
+    lappend bad "$name belongs to no interface"
+    continue
+  }
+  lassign $rule side layers
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      lassign [box $shape] x0 y0 x1 y1
+      if {$layer ni $layers} {
+        lappend bad "$name on $layer"
+      }
+      switch $side {
+        west { set on_side [expr {$x0 < 0.5}] }
+        east { set on_side [expr {$x1 > $width - 0.5 && $y1 <= $notch_y}] }
+        south { set on_side [expr {$y0 < 0.5}] }
+        top { set on_side 1 }
+      }
+      if {!$on_side} {
+        lappend bad "$name off the $side edge"
+      }
+      if {$name in {clk rst_n} && abs(($x0 + $x1) / 2 - 0.425 * $width) > $centroid_reach} {
+        lappend bad "$name [format %.1f [expr {($x0 + $x1) / 2}]] um from the west edge, not under the L's centroid"
+      }
+      if {[regexp {^exp_data\[(\d+)\]$} $name -> bit]} {
+        lappend export [list $bit [expr {($y0 + $y1) / 2}]]
+      }
+    }
+  }
+}
+set places [lmap entry [lsort -integer -index 0 $export] {lindex $entry 1}]
+if {[llength $places] == 128 && $places ne [lsort -real -increasing $places] && $places ne [lsort -real -decreasing $places]} {
+  lappend bad "exp_data not in bus order"
+}
+if {[llength $bad]} {
+  fail "[llength $bad] pin faults: [lrange $bad 0 5]"
+} else {
+  pass "[llength [$block getBTerms]] pins on their interface's edge and layers, export in bus order"
+}
+
+# ROUTING LAYERS
+# Signals on M1 to M7 by the flow's settings and by the wires; supply pins and the mesh on M8 and M9.
+set settings [read [open [file join $flow_dir setup.tcl]]][read [open [file join $flow_dir floorplan.tcl]]]
+set layers [regexp -all -inline {set_routing_layers -signal (M\d)-(M\d)} $settings]
+if {![llength $layers]} {
+  fail "the flow sets no signal routing layers"
+}
+foreach {match low high} $layers {
+  if {[string range $high 1 end] > 7} {
+    fail "the flow routes signals up to $high"
+  }
+}
+set mesh {}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  if {$supply} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict incr mesh [[$shape getTechLayer] getName]
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+      fail "signal net [$net getName] wired on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+if {![dict exists $mesh M8] || ![dict exists $mesh M9]} {
+  fail "no supply mesh on M8 and M9: [dict keys $mesh]"
+} elseif {[dict exists $mesh M7]} {
+  fail "supply straps on M7, which is kept for signals"
+} else {
+  pass "signals up to M7, supply straps on [lsort [dict keys $mesh]]"
+}
+
+# SCAN
+# Every flop but the asynchronous-clear ones of the reset synchronizers is a scan flop with SE on scan_en or its tree.
+set scan 0
+set plain {}
+set loose 0
+# Walks back through the buffer tree to the port; an even number of inverters keeps the polarity.
+proc scan_enable_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq "scan_en"} {
+        return [expr {$inverted % 2 == 0}]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inverted
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![scan_enable_root $net]} {
+      incr loose
+    }
+  } elseif {[regexp {^(DFF|SDF)} $master] && ![string match DFFASRHQN* $master]} {
+    lappend plain "[$inst getName] ($master)"
+  }
+}
+if {[llength $plain]} {
+  fail "[llength $plain] flops without scan, first [lrange $plain 0 2]"
+}
+if {$scan == 0} {
+  fail "no scan flops"
+} elseif {$loose} {
+  fail "$loose of $scan scan flops have SE off the scan_en tree"
+} else {
+  pass "$scan scan flops, every SE on scan_en"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"
