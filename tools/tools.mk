@@ -14,6 +14,14 @@ SYNTH_CMD = $(SYNTH_TOOL) --run-record $(REPORTS)/synth_record.json tools/synth.
 # The router runs one Tcl script a stage and exits; its log goes beside the stage's reports.
 PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
 
+# EQUIVALENCE
+EQUIV_CMD = tools/equiv.sh
+
 # CHECKS AND PICTURES
 CHECK_CMD = openroad -no_init -exit
 PICTURE_CMD = klayout -zz -r scripts/picture.py
+
+# SIMULATION
+# The four-state simulator runs the reset bench and the testbench's runs a second time.
+SIM_FOUR_STATE = $(SIM_TOOL) sim
+export SIM_FOUR_STATE
