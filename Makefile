@@ -46,7 +46,7 @@ export REPORTS_DIR := $(REPORTS)
 export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
 
-.PHONY: synth floorplan place cts route picture check check-cases clean FORCE
+.PHONY: synth floorplan place cts route equiv picture check check-cases clean FORCE
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -94,6 +94,13 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
 	DB_IN=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(REPORTS)/5_route.log 2>&1 || { tail -20 $(REPORTS)/5_route.log; exit 1; }
 
+# EQUIVALENCE
+# The last netlist of the flow is proved equal to the RTL.
+EQUIV_NETLIST ?= $(RESULTS)/3_place.v
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV_CMD) $< $(RESULTS)/equiv > $(REPORTS)/equiv.log 2>&1 || { tail -20 $(REPORTS)/equiv.log; exit 1; }
+	@tail -3 $(REPORTS)/equiv.log
+
 # PICTURE AND CHECKS
 # The picture is drawn by the layout viewer, because the timer's own image writer fails on this machine.
 $(RESULTS)/place.png: $(RESULTS)/3_place.odb
@@ -110,3 +117,4 @@ check-cases:
 
 clean:
 	rm -rf $(RESULTS)
+include tests/tests.mk

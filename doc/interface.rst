@@ -281,13 +281,17 @@ when all of these hold:
 
 * its input half is complete (the batch has ended at the attribute port),
 * the output half that it will use has been exported completely,
-* no state load is waiting or in progress,
+* no state load is in progress (batches taken before a waiting load still
+  run, since the load waits for their export),
 * the RUN bit of CONTROL is 1,
 * the previous batch's last bundle has issued.
 
-With all of them met, a batch starts in the cycle after the previous
-batch's last bundle issues, so back-pressure never overwrites outputs that
-have not left. An input half is freed after both lanes have made their last
+The decision is taken three cycles before the issue slot that follows the
+previous batch's last bundle. With all of them met then, the new batch's
+first bundle issues in that slot, eight cycles after the last bundle, so
+the lanes never idle between batches. Back-pressure never overwrites
+outputs that have not left, because the output half must be exported
+first. An input half is freed after both lanes have made their last
 attribute read of the batch, and an output half after its last vector has
 been exported.
 
@@ -305,9 +309,12 @@ Both slots writing one component
 --------------------------------
 
 A bundle has a vec4 destination and a scalar destination, each with a write
-mask. Where both name the same register file and register and both masks
-hold a component, the scalar result is written to that component and the
-vec4 result is not. The vec4 slot's other components are written as usual.
+mask. Where both slots write (neither operation is a NOP or reserved code),
+both name the same register file and register, and both masks hold a
+component, the scalar result is written to that component and the vec4
+result is not. The vec4 slot's other components are written as usual. For
+the output file the register is bits 3:0 of the destination field, so
+destinations 0x15 and 0x05 both name o[5].
 
 Register ring
 -------------
@@ -365,8 +372,12 @@ frame refused, with no effect on any register, when:
 * its previous access has not finished its handshake (a frame to the same
   node that starts fewer than 8 ring_clk cycles after the previous one's
   start may be refused), or
-* the acknowledge has not arrived in time for the forwarded byte 0, which
-  needs clk to run at least four times as fast as ring_clk.
+* the acknowledge has not arrived in time for the forwarded byte 0.
+
+The ring needs clk to run at least four times as fast as ring_clk. Then
+every access that is not refused for the first two reasons is taken. With a
+slower clk an access can miss that deadline after the core has performed
+it, so a frame may come back refused although its write took effect.
 
 A read returns the register's value in byte 2 when taken. When refused,
 byte 2 is forwarded unchanged. A core reset that begins during a write may
@@ -434,7 +445,8 @@ Resets
 
 Each reset is asserted asynchronously into a two-flop synchronizer and then
 passes two plain flip-flops in its own domain, so both of its edges reach
-the logic synchronously.
+the logic synchronously. The port output registers take the reset from the
+first plain flip-flop, one edge ahead of the rest.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +455,10 @@ the logic synchronously.
    * - event
      - effect
    * - rst_n falls
-     - the core is in reset from the second clk edge after the fall.
-       ``attr_ready``, ``ld_ready`` and ``exp_valid`` are low after that
-       edge. Batches in flight and the buffers' contents are dropped. Bundle
+     - ``attr_ready``, ``ld_ready`` and ``exp_valid`` are low after the
+       second clk edge after the fall, and the rest of the core is in reset
+       from the third, so no port takes a transfer at an edge at which the
+       logic behind it is in reset. Batches in flight and the buffers' contents are dropped. Bundle
        and constant memories keep their contents. State and control
        registers are cleared. The ring keeps running; frames to this node are
        refused.
@@ -455,9 +468,9 @@ the logic synchronously.
        beat can be taken at the sixth. ``attr_ready`` stays low until the
        first load has ended.
    * - ring_rst_n falls
-     - the ring node is in reset from the second ring_clk edge after the
-       fall. ``ring_out_valid`` and ``ring_out_start`` are low after that
-       edge, and bytes passing through are dropped. Requests into the core
+     - ``ring_out_valid`` and ``ring_out_start`` are low after the second
+       ring_clk edge after the fall, and the rest of the node is in reset
+       from the third. Bytes passing through are dropped. Requests into the core
        are masked, so the core's work in flight is untouched.
    * - ring_rst_n rises
      - the node takes frames whose start byte is sampled at the fifth

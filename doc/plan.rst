@@ -124,8 +124,9 @@ Machine state
      - per program
      - state registers, written by state load (interface.rst)
 
-At the start of each batch, a0 of every vertex, aL and the loop counter are
-0 and the call stack is empty. Temporaries are not cleared: a program must
+At the start of each batch, a0 of every vertex, aL, the loop counter and
+the aL step are 0 and the call stack is empty, so an ENDLOOP before any
+LOOP counts down from 256. Temporaries are not cleared: a program must
 write a temporary before reading it. Reading v[n] for n >= A, or r[n] not
 written in this batch, gives an unspecified value.
 
@@ -359,7 +360,8 @@ selects. It computes all four components with the same operation.
      - floor(a), exact
    * - 13
      - SEL
-     - b if a >= 0.0, else c; bits of the chosen operand copied
+     - b if a >= 0.0, else c; a is flushed for the comparison, so a
+       negative denormal selects b; bits of the chosen operand copied
    * - 14, 15
      - reserved
      - no write
@@ -382,12 +384,13 @@ rules, which the reference model follows bit for bit:
 * MUL is computed as a x b + (-0) and ADD as a x 1.0 + b on the fused
   datapath, so the sign of an exact zero follows IEEE: +0, unless both
   addends are -0.
-* FRC is a + (-floor(a)) rounded once, so a negative a of magnitude below
-  2^-24 gives 1.0. FRC of an infinity or NaN is NaN. FLR keeps infinities
+* FRC is a + (-floor(a)) rounded once, so a negative a of magnitude at
+  most 2^-25 gives 1.0. FRC of an infinity or NaN is NaN. FLR keeps infinities
   and -0, and gives -1.0 for a negative a above -1.
 
 ARL sets a0 of the vertex to floor(x) of the flushed operand, saturated to
--512 to 511. A NaN gives 0.
+-512 to 511. A NaN gives 0. Its operand is one component (asel, acomp) of
+the operands after swizzle and negate, as for the scalar slot.
 
 Scalar operations
 -----------------
@@ -540,7 +543,10 @@ Setup is met at SS (0.63 V, 100 C), hold at every corner.
 The resets are rst_n for the core and ring_rst_n for the ring, both active
 low. Each passes a ``reset_sync``: two flip-flops with an asynchronous clear
 (asserted at once, released through two clk edges) and then two plain
-flip-flops, whose output is the domain's synchronous ``reset``. The plain
+flip-flops, whose output is the domain's synchronous ``reset``. The port
+output registers (ready and valid) take ``port_reset`` from the first plain
+flip-flop, one edge earlier, so that no port takes a transfer at the edge at
+which the logic behind it enters reset. The plain
 stages make both edges synchronous, so an asynchronous assertion never
 reaches the D logic of the synchronous-reset flip-flops or the memories'
 write controls in mid-cycle. Only the first two stages have asynchronous

@@ -6,8 +6,8 @@
       --Mdir build/unit_vec4/obj_dir -o vec4_slot_tb \\
       tests/unit/vec4_slot_tb.sv rtl/vec4_slot.sv rtl/fma32.sv rtl/leading_zero_count.sv
   build/unit_vec4/obj_dir/vec4_slot_tb
-  poppy sim --top vec4_slot_tb --seed 1 --threads 4 \\
-      tests/unit/vec4_slot_tb.sv rtl/vec4_slot.sv rtl/fma32.sv rtl/leading_zero_count.sv
+
+The same bench runs in the four-state simulator by `make unit`.
 
 The first command writes tests/cases/vec4_vectors.hex. Its first word is the
 number of vectors. Each further word is one cycle of the slot:
