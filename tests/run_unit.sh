@@ -52,16 +52,20 @@ if [ -f tests/unit/ring_chain_tb.sv ]; then
 fi
 
 # FOUR-STATE RESET BENCH
+# Seed 6 holds rst_n low for the specified minimum of two cycles.
 if [ -f tests/unit/reset_xprop_tb.sv ]; then
   mkdir -p "$OUT/reset_xprop_tb"
   printf '%s\n' $RTL $MODELS tests/unit/reset_xprop_tb.sv > "$OUT/reset_xprop_tb/files.f"
-  if [ -z "${SIM_FOUR_STATE:-}" ]; then
-    echo "BENCH FAIL no four-state simulator given (SIM_FOUR_STATE)" > "$OUT/reset_xprop_tb/run.log"
-  else
-    timeout 600 $SIM_FOUR_STATE -f "$OUT/reset_xprop_tb/files.f" --top reset_xprop_tb --seed 1 \
-      > "$OUT/reset_xprop_tb/run.log" 2>&1
-  fi
-  record reset_xprop_tb "$OUT/reset_xprop_tb/run.log"
+  for seed in 1 6; do
+    log="$OUT/reset_xprop_tb/run_$seed.log"
+    if [ -z "${SIM_FOUR_STATE:-}" ]; then
+      echo "BENCH FAIL no four-state simulator given (SIM_FOUR_STATE)" > "$log"
+    elif ! timeout 600 $SIM_FOUR_STATE -f "$OUT/reset_xprop_tb/files.f" --top reset_xprop_tb --seed "$seed" \
+        +seed="$seed" > "$log" 2>&1; then
+      echo "BENCH FAIL the simulator exited with an error" >> "$log"
+    fi
+    record "reset_xprop_tb seed $seed" "$log"
+  done
 fi
 
 # MODEL
