@@ -58,8 +58,9 @@ module bypass_fifo #(
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
+    // Checked only once the state is known, because a four-state start leaves it unknown until reset acts.
     if (!reset)
-      assert (!(store && !remove && count == COUNT_WIDTH'(DEPTH)))
+      assert ($isunknown({store, remove, count}) || !(store && !remove && count == COUNT_WIDTH'(DEPTH)))
       else $error("bypass_fifo overflow");
   end
 

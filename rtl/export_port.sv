@@ -44,7 +44,7 @@ module export_port (
     end
     else if (!out_hold) begin
       out_valid_q <= next_valid;
-      out_last_q <= next_beat[128];
+      out_last_q <= next_valid && next_beat[128];
     end
   end
 

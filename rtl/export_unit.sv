@@ -173,8 +173,9 @@ module export_unit #(
   end
 
   always_ff @(posedge clk) begin
+    // Checked only once the state is known, because a four-state start leaves it unknown until reset acts.
     if (!reset)
-      assert (5'(credits_q) + 5'(buffer_count_q) <= 5'(FIFO_DEPTH))
+      assert ($isunknown({credits_q, buffer_count_q}) || 5'(credits_q) + 5'(buffer_count_q) <= 5'(FIFO_DEPTH))
       else $error("export buffer holds more than its credits allow");
   end
 
