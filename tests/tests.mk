@@ -15,3 +15,8 @@ bench-sim:
 
 mutants:
 	signoff run signoff/ginan_vs.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+
+# The project's test command, which CI runs.
+.PHONY: check-all
+check-all:
+	THREADS=$(THREADS) tests/run_all.sh
