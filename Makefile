@@ -35,8 +35,10 @@ export SDC_FILE := constraints/func.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # FLOORPLAN AND PLACEMENT SETTINGS
-export DIE_WIDTH ?= 320
-export DIE_HEIGHT ?= 160
+# The outline holds the placed cells, taps and macros (23,930 um2) at 62% of the L's core. With W = 2H and a core
+# margin m of 1.08 um, the core is 1.6 H^2 - 6 m H + 4 m^2, so H is 157.4 um, rounded to four rows (157.68 um).
+export DIE_WIDTH ?= 315.36
+export DIE_HEIGHT ?= 157.68
 export PLACE_DENSITY ?= 0.60
 
 RESULTS := build/$(DESIGN)
@@ -46,7 +48,7 @@ export REPORTS_DIR := $(REPORTS)
 export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
 
-.PHONY: synth floorplan place cts route equiv picture check check-cases clean FORCE
+.PHONY: synth floorplan place cts route equiv early picture check check-cases clean FORCE
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -71,7 +73,7 @@ $(RESULTS)/1_synth.stamp: FORCE
 $(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
 $(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/clock.tcl,$(PNR_SETTINGS))
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
@@ -100,6 +102,12 @@ EQUIV_NETLIST ?= $(RESULTS)/3_place.v
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_CMD) $< $(RESULTS)/equiv > $(REPORTS)/equiv.log 2>&1 || { tail -20 $(REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(REPORTS)/equiv.log
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed design, in every mode and corner.
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/early -j $(THREADS) > $(REPORTS)/early.log 2>&1 || { tail -20 $(REPORTS)/early.log; exit 1; }
+	@tail -1 $(REPORTS)/early.log
 
 # PICTURE AND CHECKS
 # The picture is drawn by the layout viewer, because the timer's own image writer fails on this machine.

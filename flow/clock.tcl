@@ -1,32 +1,213 @@
 source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
 
-# CLOCK TREE
-# The tree is rooted at the clk pin near the L's centroid. Its wires are priced on M5, as the platform's default
-# resistance is nearly three times that of M5. A bounded skew keeps the builder from spending skew on timing.
-# Still to come: the macros' clock pins on an early branch of their own, sized at the fast corner (about 35 ps there),
-# and a small ring_clk tree in the south-west.
+proc add_buffer {cell name input x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# MACRO CLOCK GATES
+# The gates in front of the macros' clock pins leave the register tree while it is built, and come back on a branch
+# of their own below.
+set macro_gates {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set found 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [get_pins [$iterm getName]]
+      set found 1
+    }
+  }
+  if {$found} {
+    lappend macro_gates $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "macro clock gates: [llength $macro_gates]"
+
+# CLOCK ROOT
+# One buffer at the L's centroid takes every sink of clk, so the tree spreads from the middle of the die and not from
+# the pin on the south edge. Untouchable, it stays through the build, which drives it from the pin.
+set die [$block getDieArea]
+set root_x [expr {0.425 * [ord::dbu_to_microns [$die xMax]]}]
+set root_y [expr {0.4375 * [ord::dbu_to_microns [$die yMax]]}]
+set clock_net [$block findNet clk]
+set sinks [$clock_net getITerms]
+set root [add_buffer BUFx16f_ASAP7_75t_R clk_root $clock_net $root_x $root_y]
+set root_net [[$root findITerm Y] getNet]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set_dont_touch [get_cells clk_root]
+
+# CLOCK TREES
+# Wires are priced on M5, as the platform's default resistance is nearly three times that of M5. ring_clk gets its
+# own small tree by the ring node in the south-west.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels
-set_propagated_clock [all_clocks]
+
+# MACRO BRANCH
+# The macros' 50 ps of hold comes from a typical view and does not shrink at the fast corner, while the cells'
+# delays halve there. Their gates therefore hang on a short branch from the root, one buffer for each group of about
+# nine gates, and delay buffers at the head of the branch set the macros' clock about 35 ps ahead of the registers'
+# at the fast corner.
+set units [lmap gate $macro_gates {list $gate {*}[lmap value [centre $gate] {expr {round($value * 1000)}}]}]
+set trunk [add_buffer BUFx16f_ASAP7_75t_R clk_macro $root_net $root_x [expr {$root_y + 2.0}]]
+set trunk_net [[$trunk findITerm Y] getNet]
+set index 0
+foreach group [split_units $units 8] {
+  set xs [lmap unit $group {lindex $unit 1}]
+  set ys [lmap unit $group {lindex $unit 2}]
+  set x [expr {[::tcl::mathop::+ {*}$xs] / 1000.0 / [llength $group]}]
+  set y [expr {[::tcl::mathop::+ {*}$ys] / 1000.0 / [llength $group]}]
+  set buffer [add_buffer BUFx4_ASAP7_75t_R clk_macro_$index $trunk_net $x $y]
+  foreach unit $group {
+    [[lindex $unit 0] findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  }
+  incr index
+}
 
 # Port delays count from the mean clock arrival, which exists only now, so the constraints are read again.
+set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
+estimate_parasitics -placement
+
+proc worst_hold {} {
+  return [get_property [find_timing_paths -path_delay min -corner fast] slack]
+}
+
+proc mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend register_pins [get_pins [[$inst findITerm CLK] getName]]
+  }
+}
+set offset_target 35.0
+set offset [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $macro_pins]}]
+puts [format "macro clock offset at the fast corner: %.1f ps before delay buffers" $offset]
+set step 8.0
+set delays 0
+while {$offset - $offset_target > $step / 2 && $delays < 24} {
+  set head [[$trunk findITerm A] getNet]
+  set delay [add_buffer BUFx4_ASAP7_75t_R clk_macro_delay_$delays $head $root_x [expr {$root_y + 2.0}]]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect [[$delay findITerm Y] getNet]
+  estimate_parasitics -placement
+  set last $offset
+  set offset [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $macro_pins]}]
+  set step [expr {max(2.0, $last - $offset)}]
+  incr delays
+}
+set_dont_touch [get_cells clk_macro*]
+puts [format "macro clock offset at the fast corner: %.1f ps with %d delay buffers" $offset $delays]
+detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+set reports $::env(REPORTS_DIR)
+set hold_report [open $reports/4_cts_hold.txt w]
+puts $hold_report [format "macro clock offset at the fast corner: %.1f ps (%d delay buffers)" $offset $delays]
+puts $hold_report [format "worst hold slack at the fast corner before repair: %.1f ps" [worst_hold]]
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend macro_inputs [get_pins [$iterm getName]]
+      }
+    }
+  }
+}
+set failing 0
+foreach pin $macro_inputs {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack < 0} {
+    incr failing
+  }
+}
+puts $hold_report "macro inputs: [llength $macro_inputs], missing hold before repair: $failing"
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
+# HOLD BUFFERS AT MACRO INPUTS
+# A hold buffer counts for the macros if a chain of hold buffers leads from it to a macro's data, address or enable pin.
+set hold_buffers 0
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || [dict exists $before_hold [$driver getName]] || [dict exists $macro_buffers [$driver getName]]} {
+        break
+      }
+      dict set macro_buffers [$driver getName] 1
+      set net NULL
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    }
+  }
+}
+puts $hold_report "hold buffers: $hold_buffers, of them at macro inputs: [dict size $macro_buffers]"
+puts $hold_report [format "worst hold slack at the fast corner after repair: %.1f ps" [worst_hold]]
+close $hold_report
+
 # OUTPUT
-write_db $::env(RESULTS_DIR)/4_cts.odb
-write_def $::env(RESULTS_DIR)/4_cts.def
+write_stage 4_cts
 
 # REPORTS
-set reports $::env(REPORTS_DIR)
 estimate_parasitics -placement
 report_design_area
 report_flavour_share
@@ -35,5 +216,8 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_clock_skew
+report_clock_latency
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/4_cts_ends.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/4_cts_hold_ends.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $reports/4_cts_hold.txt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} > $reports/4_cts_worst.txt
+report_check_types -max_transition -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt

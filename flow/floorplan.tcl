@@ -57,14 +57,15 @@ set track 0.048
 set ram_south [expr {ceil($south / $track) * $track}]
 set ram_north [expr {floor(($north - $ram_height) / $track) * $track}]
 
-# The instruction banks in the west band face west, towards state load, attribute input and the sequencer. Their
-# heights overlap by some 10 um, so the south bank stands a channel's width east of the north one.
-set bank_channel 12.96
-set bank_x [expr {$margin + 12.96}]
-place_block u_sequencer.u_bank_0.u_macro $bank_x $ram_north R0
-set bank_x [expr {$bank_x + $ram_width + $bank_channel}]
+# The instruction banks face one channel of the west band from either side, the north bank turned MY against the west
+# core edge and the south bank across the channel. Their heights overlap by some 13 um, so they cannot share a
+# column. State load, attribute input and the sequencer fill the channel and the corners beside the banks.
+set bank_channel 14.04
+place_block u_sequencer.u_bank_0.u_macro $margin $ram_north MY
+set bank_x [expr {$margin + $ram_width + $bank_channel}]
 place_block u_sequencer.u_bank_1.u_macro $bank_x $ram_south R0
 set west_band [expr {$bank_x + $ram_width + $back_gap}]
+puts "west band: [format %.1f $west_band] um"
 
 # Each lane's register files in column order: input buffers, then the three copies, then output buffers.
 proc lane_files {lane} {

@@ -5,7 +5,7 @@ set db [ord::get_db]
 # SCAN FLOPS
 # Every flop but the asynchronous-clear ones of the reset synchronizers becomes a scan flop of the same drive and
 # threshold, with its enable on scan_en. SDFH has only QN, like the DFFHQN that synthesis maps to, so data and output
-# stay on the same nets. The chains are stitched after a first placement.
+# stay on the same nets. The chains are stitched by location after global placement.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -36,6 +36,7 @@ puts "scan flops: $swapped swapped"
 # Cells sit at about 40% of the free core once the macros are out, so the density target leaves the placer room to
 # cluster each lane round its register files.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # REPAIR
 # Every port gets a buffer, scan_en too, although case analysis holds it in this mode, because it switches in shift.
@@ -52,8 +53,7 @@ optimize_mirroring
 check_placement -verbose
 
 # OUTPUT
-write_db $::env(RESULTS_DIR)/3_place.odb
-write_def $::env(RESULTS_DIR)/3_place.def
+write_stage 3_place
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 # GLOBAL ROUTE
 # The lower layers lose a quarter of their tracks to pin access, as the platform sets.
@@ -21,8 +21,7 @@ global_connect
 check_placement -verbose
 
 # OUTPUT
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_def $::env(RESULTS_DIR)/5_route.def
+write_stage 5_route
 
 # REPORTS
 set reports $::env(REPORTS_DIR)

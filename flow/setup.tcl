@@ -21,7 +21,14 @@ if {[info exists ::env(DB_IN)]} {
   read_verilog $::env(NETLIST_IN)
   link_design $::env(DESIGN)
 }
-read_sdc $::env(SDC_FILE)
+
+# CONSTRAINTS
+# The flow leaves scan_en free, so that the shift paths between the chains' flops get hold repair as well.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
+read_constraints
 set_dont_use $::env(DONT_USE)
 
 # PARASITICS
@@ -35,6 +42,33 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # made the tracks.
 if {[info exists ::env(DB_IN)]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# OUTPUT
+# Each stage writes its database, a DEF for the open tools and sign-off, and a netlist for the equivalence check
+# without the cells that have no logic.
+set physical_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+proc write_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+  write_verilog -remove_cells $::physical_cells $::env(RESULTS_DIR)/$name.v
+}
+
+# GROUPS BY PLACE
+# Each unit is {object x y}. Splits units into count groups of equal size, cutting the longer side of each part in turn.
+proc split_units {units count} {
+  if {$count == 1} {
+    return [list $units]
+  }
+  set xs [lmap unit $units {lindex $unit 1}]
+  set ys [lmap unit $units {lindex $unit 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $units]
+  set low [expr {$count / 2}]
+  set cut [expr {round(double([llength $units]) * $low / $count)}]
+  return [concat [split_units [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+            [split_units [lrange $sorted $cut end] [expr {$count - $low}]]]
 }
 
 # REPORTS
