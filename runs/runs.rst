@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS in mode func
+unless a row says otherwise; hold is at FF. Records are the files named in
+the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 9 9 9 10 8 15
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ps
+     - TNS, ps
+     - hold, ps
+     - overflow
+     - DRC
+     - area, um2
+   * - 01_first_synthesis
+     - cc8658a
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,277
+   * - 02_first_placement (02)
+     - before cc8658a
+     - placement
+     - +14.4
+     - 0
+     - 
+     - 0
+     - 
+     - 23,891
+   * - 02_first_placement (03)
+     - before b2548db
+     - placement
+     - +24.5
+     - 0
+     - 
+     - 0
+     - 
+     - 23,930
+   * - 02_first_placement (04)
+     - d6f56da
+     - placement
+     - +3.2
+     - 0
+     - 
+     - 0
+     - 
+     - 23,882
