@@ -78,8 +78,9 @@ From run 03's report (worst path, then the first rows by module)::
           25.6  lane_gen[0].u_lane.u_vec4_slot.first_component   (same)
           28.2  lane_gen[1].u_lane.u_scalar_slot                 (same)
 
-The placed design of run 03 has 61,341 standard cells (9,704 scan
-flip-flops, 70 clock gates), 7,066 taps and 36 macros. The quick global
+The placed design of run 03 has 61,341 standard cells (9,700 scan
+flip-flops and the 4 asynchronous-clear stages of the reset synchronizers,
+70 clock gates), 7,066 taps and 36 macros. The quick global
 route found no overflow; its tightest spot is still 123% of what detailed
 routing can fill, at a lane 1 register-file pin edge, and 6.8% of the die
 is above 100%. Hold before the clock tree is not judged.

@@ -37,6 +37,10 @@ step early make early THREADS="$THREADS"
 step floorplan-check make check
 step floorplan-check-rejects make check-cases
 step equiv make equiv THREADS="$THREADS"
+step scan-shift make scan-shift
+step scan-shift-rejects make scan-shift-self-test
+step cell-figures make cell-figures
+step cell-figures-rejects make cell-figures-cases
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

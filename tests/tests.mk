@@ -20,3 +20,24 @@ mutants:
 .PHONY: check-all
 check-all:
 	THREADS=$(THREADS) tests/run_all.sh
+
+# SCAN AND CELL FIGURES
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+FIGURES_DEF ?= $(RESULTS)/3_place.def
+.PHONY: scan-shift scan-shift-self-test cell-figures cell-figures-cases
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) > $(REPORTS)/scan_shift.log 2>&1 || { cat $(REPORTS)/scan_shift.log; exit 1; }
+	@tail -1 $(REPORTS)/scan_shift.log
+
+scan-shift-self-test: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --self-test
+
+cell-figures: $(FIGURES_DEF)
+	python3 scripts/cell_figures.py $(FIGURES_DEF)
+
+# The figure script must reject a layout that breaks its bounds.
+cell-figures-cases:
+	@mkdir -p $(REPORTS)
+	! python3 scripts/cell_figures.py tests/cases/cell_figures_bad.def > $(REPORTS)/cell_figures_cases.log 2>&1
+	@grep FAIL $(REPORTS)/cell_figures_cases.log
