@@ -32,15 +32,22 @@ set_load 4 [all_outputs]
 
 # PORT DELAYS
 # Budgets count from the mean clock arrival at the registers, which the helper finds once the tree is built.
+# Revision B's constraints set tighter attribute and export budgets before sourcing this file.
+if {![info exists attr_budget]} {
+  set attr_budget 0.40
+}
+if {![info exists export_budget]} {
+  set export_budget 0.45
+}
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # ATTRIBUTE INPUT
 set attr_inputs [get_ports {attr_valid attr_data[*] attr_last}]
-set_input_delay -max [expr {0.40 * $clk_period}] {*}$core $attr_inputs
+set_input_delay -max [expr {$attr_budget * $clk_period}] {*}$core $attr_inputs
 set_input_delay -min 0 {*}$core $attr_inputs
-set_output_delay -max [expr {0.40 * $clk_period}] {*}$core [get_ports attr_ready]
+set_output_delay -max [expr {$attr_budget * $clk_period}] {*}$core [get_ports attr_ready]
 set_output_delay -min 0 {*}$core [get_ports attr_ready]
 
 # STATE LOAD
@@ -54,9 +61,9 @@ set_output_delay -min 0 {*}$core [get_ports ld_ready]
 # exp_ready is the one input without a register at the edge. It drives the enables of the export port's output and
 # skid registers directly.
 set exp_outputs [get_ports {exp_valid exp_data[*] exp_last}]
-set_input_delay -max [expr {0.45 * $clk_period}] {*}$core [get_ports exp_ready]
+set_input_delay -max [expr {$export_budget * $clk_period}] {*}$core [get_ports exp_ready]
 set_input_delay -min 0 {*}$core [get_ports exp_ready]
-set_output_delay -max [expr {0.45 * $clk_period}] {*}$core $exp_outputs
+set_output_delay -max [expr {$export_budget * $clk_period}] {*}$core $exp_outputs
 set_output_delay -min 0 {*}$core $exp_outputs
 
 # SCAN

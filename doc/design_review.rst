@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, from the requirements and the plan alone. They worked concrete cases
 through it and reported only faults they could show. A second reading of
-the plan added five cases (R1 to R5). Each row gives the failing case, its
+the plan added four cases that held (R1 to R4). A fifth, that the register
+files cannot write one component of a pair, did not: the register file has
+a write mask per bit. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that
 covers it. Testbench runs are named by their plusargs in design.json.
 
@@ -119,23 +121,16 @@ covers it. Testbench runs are named by their plusargs in design.json.
      - While a load waits, attribute beats are taken one at a time.
      - bench run ``+test=loads``
    * - R2
-     - Both slots writing one component of a register pair: the edge-7
-       write replaces the edge-6 one.
-     - low
-     - The premise that the register file has no write mask is wrong: it
-       has one per bit (209 signal pins, not 144), so partial writes need
-       no merge. The ordering part is finding 12's fix.
-     - bench run ``+test=hazard``
-   * - R3
      - An asynchronous reset assertion reaches the D logic of
        synchronous-reset flip-flops and memory write controls in mid-cycle,
        so a kept memory can be corrupted.
      - high
      - Each reset passes two plain flip-flops after its synchronizer, so
        both edges are synchronous; the minimum pulse is two cycles.
-     - sign-off crossings check (reset scheme); timed reset paths;
-       bench run ``+test=core_reset``
-   * - R4
+     - bench run ``+test=core_reset``; tests/unit/reset_xprop_tb.sv
+       with a two-cycle reset; the reset paths are timed as data; the
+       sign-off crossings check of the reset scheme at the first full run
+   * - R3
      - Ring accesses that meet a core reset are lost, repeated or never
        answered, and a request still high after release repeats a write.
      - medium
@@ -143,7 +138,7 @@ covers it. Testbench runs are named by their plusargs in design.json.
        asserted, cancels the pending request, and starts a new one only
        with both handshake sides idle.
      - bench run ``+test=core_reset``
-   * - R5
+   * - R4
      - Two instances of one GDS with a constant ring address both take the
        same frames.
      - medium
