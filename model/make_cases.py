@@ -119,7 +119,8 @@ def vertex(rng, kinds):
 
 # CASES
 
-# name, attribute kinds, vertices per batch, seed
+# name, attribute kinds, vertices per batch, seed. A pair (vertices, beats) cuts the batch's last
+# vertex short with attr_last on that beat.
 CASE_LIST = [
     ("workload", ["position", "normal", "unit", "unit"], [8] * 16 + [3], 1),
     (
@@ -132,6 +133,13 @@ CASE_LIST = [
     ("hazard", ["general", "general", "positive", "general"], [8, 8, 7, 3], 4),
     ("handover", ["general", "general"], [8] * 10 + [4, 8, 1, 8], 5),
     ("loads", ["general", "general", "general"], [8, 3, 8, 8, 5, 8], 6),
+    ("batches", ["general"], [1, 2, 3, 4, 5, 6, 7, 8, 8, 3, 8, 1, 8, 5, 8, 2, 7, 8, 4, 6, 8], 7),
+    (
+        "short",
+        ["general", "general", "general"],
+        [(1, 1), (2, 1), 3, (3, 2), (4, 1), (5, 1), 8, (6, 2), (7, 1), (8, 1), 8, (8, 2), 2, (5, 1), 8, (1, 2)],
+        8,
+    ),
 ]
 
 
@@ -141,7 +149,12 @@ def build(name, kinds, sizes, seed):
     if attribute_counts != {len(kinds)}:
         raise SystemExit(f"{name}: loads need A = {sorted(attribute_counts)}, the case gives {len(kinds)}")
     rng = random.Random(seed)
-    batches = [[vertex(rng, kinds) for _ in range(size)] for size in sizes]
+    batches = []
+    for size in sizes:
+        count, last_beats = size if isinstance(size, tuple) else (size, len(kinds))
+        batch = [vertex(rng, kinds) for _ in range(count)]
+        batch[-1] = batch[-1][:last_beats]
+        batches.append(batch)
 
     machine = Machine()
     results = []

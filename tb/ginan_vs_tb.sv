@@ -265,7 +265,8 @@ module ginan_vs_tb;
   int ready_burst_left = 0;
 
   bit attribute_pause = 1'b0;
-  bit full_batch_unmarked = 1'b0;
+  int unmarked_percent = 0;       // full batches that end at their eighth vertex without attr_last
+  bit attribute_unmarked = 1'b0;
   int attribute_batch = -1;
   int attribute_beat = 0;
   bit attribute_hold = 1'b0;
@@ -429,6 +430,7 @@ module ginan_vs_tb;
       if (attribute_batch < 0 && attribute_queue.size() > 0) begin
         attribute_batch = attribute_queue.pop_front();
         attribute_beat = 0;
+        attribute_unmarked = unmarked_percent > 0 && draw(STREAM_CORE, 100) < unmarked_percent;
       end
       attr_valid = attribute_batch >= 0 && judged;
       if (attr_valid && attribute_gap_percent > 0) attr_valid = draw(STREAM_CORE, 100) >= attribute_gap_percent;
@@ -438,7 +440,7 @@ module ginan_vs_tb;
         attr_data = attribute_word[127:0];
 
         // a full batch ends at its eighth vertex without attr_last
-        if (full_batch_unmarked && current_version >= 0 && load_queue.size() == 0 && !load_active
+        if (attribute_unmarked && current_version >= 0 && load_queue.size() == 0 && !load_active
             && batch_beats[attribute_batch] == 8 * attributes_per_vertex[current_version])
           attr_last = 1'b0;
       end else begin
@@ -626,9 +628,10 @@ module ginan_vs_tb;
       ring_position++;
       if (ring_position == 3) ring_sending = -1;
     end else begin
+      // idle noise, which carries no frame byte whatever ring_in_start holds
       ring_in = 8'(draw(STREAM_RING, 256));
       ring_in_valid = 1'b0;
-      ring_in_start = 1'b0;
+      ring_in_start = draw(STREAM_RING, 2) == 1;
     end
   endtask
 
@@ -911,7 +914,7 @@ module ginan_vs_tb;
   endtask
 
   task automatic test_stalls();
-    full_batch_unmarked = 1'b1;
+    unmarked_percent = 50;
     attribute_gap_percent = 25 + draw(STREAM_TEST, 20);
     load_gap_percent = 15;
     ready_mode = READY_RANDOM;
@@ -920,6 +923,8 @@ module ginan_vs_tb;
     attribute_gap_percent = 10 + draw(STREAM_TEST, 40);
     ready_percent = 40 + draw(STREAM_TEST, 40);
     run_case("ops", 2, 1'b1);
+    attribute_gap_percent = 20;
+    run_case("batches", 1, 1'b1);
     check_registers_idle();
   endtask
 
@@ -973,6 +978,19 @@ module ginan_vs_tb;
       wait_offered(20000);
     end
     wait_idle(20000);
+
+    // batches of every size, some ending early in their last vertex, back to back
+    run_case("batches", 1, 1'b0);
+    run_case("short", 1, 1'b0);
+
+    // the same with gaps, stalled exports and full batches without attr_last
+    attribute_gap_percent = 30;
+    unmarked_percent = 50;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    run_case("batches", 1, 1'b1);
+    run_case("short", 1, 1'b1);
+    unmarked_percent = 0;
     check_registers_idle();
   endtask
 
@@ -1023,6 +1041,7 @@ module ginan_vs_tb;
     int r;
     int load_start;
     int waited;
+    int held;
     read_case("loads");
     if (case_loads < 3 || case_batches < 6) give_up("case loads needs 3 loads and 6 batches");
 
@@ -1091,6 +1110,32 @@ module ginan_vs_tb;
     push_batches(6, 1'b1);
     wait_idle(40000);
     for (int k = mark; k < batches_opened; k++) expect_version(k, 2, "batch behind two loads");
+
+    // A load raised while attribute beats back up behind two full input halves, later
+    // each time. Load 2 only selects state, so it always follows load 1.
+    for (int k = 0; k < 6; k++) begin
+      mark = batches_opened;
+      ready_mode = READY_NEVER;
+      for (int b = 0; b < 6; b++) attribute_queue.push_back((k + b) % 6);
+      waited = 0;
+      held = 0;
+      while (held < 1 + k) begin
+        wait_cycles(1);
+        held = (attr_valid === 1'b1 && attr_ready === 1'b0) ? held + 1 : 0;
+        waited++;
+        if (waited > 20000) give_up("attribute beats never backed up");
+      end
+      load_start = batches_opened;
+      push_load((k + 1) % 3);
+      wait_cycles(10 + 30 * k);
+      ready_mode = READY_ALWAYS;
+      wait_idle(40000);
+      if (batches_opened - mark != 6) fail("a batch was lost around a load that waited");
+      for (r = mark; r < load_start; r++) begin
+        if (batch_done_edge[r] < 0 || batch_done_edge[r] >= load_first_edge)
+          fail($sformatf("batch record %0d, taken before the load was raised, not exported before it", r));
+      end
+    end
     check_registers_idle();
   endtask
 
@@ -1253,6 +1298,12 @@ module ginan_vs_tb;
     ring_read_expect(REGISTER_CONTROL, 8'h00, "CONTROL after writing FE");
     ring_write_expect(REGISTER_CONTROL, 8'h03, "CONTROL");
     ring_read_expect(REGISTER_CONTROL, 8'h01, "CONTROL after writing 03");
+
+    // idle noise on ring_in and ring_in_start between frames
+    ring_write_expect(REGISTER_SCRATCH, 8'hC3, "SCRATCH");
+    wait_ring_cycles(200);
+    ring_read_expect(REGISTER_SCRATCH, 8'hC3, "SCRATCH after idle noise on the ring");
+    ring_read_expect(REGISTER_CONTROL, 8'h01, "CONTROL after idle noise on the ring");
 
     // RUN = 0 on an idle block: batches are taken but none starts
     ring_write_expect(REGISTER_CONTROL, 8'h00, "CONTROL.RUN");
