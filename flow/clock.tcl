@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 proc add_buffer {cell name input x y} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -19,9 +19,34 @@ proc centre {inst} {
             [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# REGISTERS ON CLK
+# Flops clocked by clk directly or through a clock gate, for the mean arrival that the macros are set against.
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set gate [driver $net]
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+      set net [[$gate findITerm CLK] getNet]
+    }
+    if {[$net getName] eq "clk"} {
+      lappend register_pins [get_pins [[$inst findITerm CLK] getName]]
+    }
+  }
+}
+
 # MACRO CLOCK GATES
 # The gates in front of the macros' clock pins leave the register tree while it is built, and come back on a branch
-# of their own below.
+# of their own below. Each drives a 25 fF clock pin, so it is sized up from the RTL's x1.
 set macro_gates {}
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -38,6 +63,7 @@ foreach inst [$block getInsts] {
   if {$found} {
     lappend macro_gates $inst
     [$inst findITerm CLK] disconnect
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
   }
 }
 puts "macro clock gates: [llength $macro_gates]"
@@ -64,22 +90,24 @@ set_dont_touch [get_cells clk_root]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels
+unset_dont_touch [get_cells clk_root]
 
 # MACRO BRANCH
 # The macros' 50 ps of hold comes from a typical view and does not shrink at the fast corner, while the cells'
-# delays halve there. Their gates therefore hang on a short branch from the root, one buffer for each group of about
-# nine gates, and delay buffers at the head of the branch set the macros' clock about 35 ps ahead of the registers'
-# at the fast corner.
+# delays halve there. Their gates therefore hang on a short branch of their own, from the pin's side of the root,
+# with one buffer for each group of about nine gates. Delay buffers at the head of the register tree then set the
+# macros' clock about 35 ps ahead of the registers' at the fast corner.
+proc middle {units} {
+  set count [llength $units]
+  return [list [expr {[::tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / 1000.0 / $count}] \
+            [expr {[::tcl::mathop::+ {*}[lmap unit $units {lindex $unit 2}]] / 1000.0 / $count}]]
+}
 set units [lmap gate $macro_gates {list $gate {*}[lmap value [centre $gate] {expr {round($value * 1000)}}]}]
-set trunk [add_buffer BUFx16f_ASAP7_75t_R clk_macro $root_net $root_x [expr {$root_y + 2.0}]]
-set trunk_net [[$trunk findITerm Y] getNet]
+set head_net [[$root findITerm A] getNet]
+set trunk [add_buffer BUFx16f_ASAP7_75t_R clk_macro $head_net $root_x [expr {$root_y + 2.0}]]
 set index 0
 foreach group [split_units $units 8] {
-  set xs [lmap unit $group {lindex $unit 1}]
-  set ys [lmap unit $group {lindex $unit 2}]
-  set x [expr {[::tcl::mathop::+ {*}$xs] / 1000.0 / [llength $group]}]
-  set y [expr {[::tcl::mathop::+ {*}$ys] / 1000.0 / [llength $group]}]
-  set buffer [add_buffer BUFx4_ASAP7_75t_R clk_macro_$index $trunk_net $x $y]
+  set buffer [add_buffer BUFx12f_ASAP7_75t_R clk_macro_$index [[$trunk findITerm Y] getNet] {*}[middle $group]]
   foreach unit $group {
     [[lindex $unit 0] findITerm CLK] connect [[$buffer findITerm Y] getNet]
   }
@@ -93,7 +121,7 @@ read_constraints
 estimate_parasitics -placement
 
 proc worst_hold {} {
-  return [get_property [find_timing_paths -path_delay min -corner fast] slack]
+  return [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 }
 
 proc mean_early_arrival {pins} {
@@ -103,29 +131,30 @@ proc mean_early_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set register_pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    lappend register_pins [get_pins [[$inst findITerm CLK] getName]]
-  }
+proc macro_offset {} {
+  global register_pins macro_pins
+  return [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $macro_pins]}]
 }
+
+# Each delay buffer goes in front of the register tree's root while the macros lead by too little, or in front of
+# the macro branch while they lead by too much.
 set offset_target 35.0
-set offset [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $macro_pins]}]
-puts [format "macro clock offset at the fast corner: %.1f ps before delay buffers" $offset]
-set step 8.0
+set offset [macro_offset]
+set step 12.0
 set delays 0
-while {$offset - $offset_target > $step / 2 && $delays < 24} {
-  set head [[$trunk findITerm A] getNet]
-  set delay [add_buffer BUFx4_ASAP7_75t_R clk_macro_delay_$delays $head $root_x [expr {$root_y + 2.0}]]
-  [$trunk findITerm A] disconnect
-  [$trunk findITerm A] connect [[$delay findITerm Y] getNet]
+puts [format "macro clock offset at the fast corner: %.1f ps before delay buffers" $offset]
+while {abs($offset - $offset_target) > $step / 2 && $delays < 16} {
+  set late [expr {$offset < $offset_target ? $root : $trunk}]
+  set delay [add_buffer BUFx4_ASAP7_75t_R clk_delay_$delays [[$late findITerm A] getNet] $root_x [expr {$root_y - 2.0}]]
+  [$late findITerm A] disconnect
+  [$late findITerm A] connect [[$delay findITerm Y] getNet]
   estimate_parasitics -placement
   set last $offset
-  set offset [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $macro_pins]}]
-  set step [expr {max(2.0, $last - $offset)}]
+  set offset [macro_offset]
+  set step [expr {max(4.0, abs($last - $offset))}]
   incr delays
 }
-set_dont_touch [get_cells clk_macro*]
+set_dont_touch [get_cells {clk_root clk_macro* clk_delay*}]
 puts [format "macro clock offset at the fast corner: %.1f ps with %d delay buffers" $offset $delays]
 detailed_placement
 
@@ -181,22 +210,12 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     while {$net ne "NULL"} {
-      set driver NULL
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "NULL" || [dict exists $before_hold [$driver getName]] || [dict exists $macro_buffers [$driver getName]]} {
+      set buffer [driver $net]
+      if {$buffer eq "NULL" || [dict exists $before_hold [$buffer getName]] || [dict exists $macro_buffers [$buffer getName]]} {
         break
       }
-      dict set macro_buffers [$driver getName] 1
-      set net NULL
-      foreach term [$driver getITerms] {
-        if {[$term isInputSignal]} {
-          set net [$term getNet]
-        }
-      }
+      dict set macro_buffers [$buffer getName] 1
+      set net [[$buffer findITerm A] getNet]
     }
   }
 }

@@ -30,13 +30,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "macros: [dict size $macros]"
 
+# A macro's pins are 24 nm squares on its pin edge, 24 nm from the ends of its M4 supply bars. Where an M3 or M5
+# track crosses a pin, the router lands a via on it whose M4 enclosure reaches the bar. The M3 tracks (pitch 36 nm
+# from 9 nm) and M5 tracks (48 nm from 12 nm) repeat every 144 nm, and leave the widest gap from 117 to 153 nm, so
+# each pin column is moved by at most 72 nm to start 123 nm into that period.
 proc place_block {name x y orientation} {
   global macros
   if {![dict exists $macros $name]} {
     error "no macro named $name"
   }
   set inst [dict get $macros $name]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set pin_edge [expr {$orientation in {R0 MX} ? $x : $x + $width - 0.024}]
+  set pin_edge [expr {round(($pin_edge - 0.123) / 0.144) * 0.144 + 0.123}]
+  set x [expr {$orientation in {R0 MX} ? $pin_edge : $pin_edge - $width + 0.024}]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $y] -orientation $orientation
   dict unset macros $name
 }
 

@@ -1,34 +1,72 @@
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 read_constraints
 
 # GLOBAL ROUTE
-# The lower layers lose a quarter of their tracks to pin access, as the platform sets.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_route_congestion.rpt
+# M2 and M3 lose a quarter of their tracks to pin access, as the platform sets. The upper layers keep more, because
+# the macros block M1 to M4 and leave M6 as the only east-west layer over lane 1's columns.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+report_worst_slack -max
+report_worst_slack -min
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# REPAIR ON GLOBAL ROUTES
+# Repaired nets are priced by placement until they are routed again, so setup is repaired in two rounds, the second
+# on the routes of the first. Sign-off read hold some 13 ps worse at the fast corner than these routes, and slews up
+# to 4% over the limit, hence the margins.
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The hold buffers' routes can again lengthen nets across lane 1's columns, so a last round takes them in.
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -fields {slew cap fanout} > $reports/5_route_worst.txt
+
+# FILL
+# Filler and decap cells go in before detailed routing, so that the router sees their rails.
+filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 
+# DETAILED ROUTE
+# A second call goes on from the wires of the first where some violations are left.
+proc violations {} {
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {[violations] > 0} {
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "router violations: [violations]"
+
 # OUTPUT
 write_stage 5_route
-
-# REPORTS
-set reports $::env(REPORTS_DIR)
-estimate_parasitics -global_routing
-report_flavour_share
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/5_route_ends.txt

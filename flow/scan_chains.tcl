@@ -1,8 +1,6 @@
 # SCAN CHAINS
-# Chains 0 to 15 take the flops on clk, chain 16 those on ring_clk. Each clock's flops are split by location into
-# equal groups, and each group is threaded in a serpentine from its south end. SDFH has only QN, so every stage
-# inverts. A synchronizer's first stage is followed by its own second stage, which it already drives, so that the
-# chain adds no load on the crossing's first stage and never ends on it.
+# SDFH has only QN, so every stage inverts the scan data. A synchronizer's first stage is followed by its own second
+# stage, which it already drives, so that the chain adds no load on the crossing and never ends on it.
 set block [ord::get_db_block]
 
 proc clock_source {inst} {
@@ -51,7 +49,8 @@ foreach inst [$block getInsts] {
 }
 set paired [lmap inst [dict values $second_stage] {$inst getName}]
 
-# Orders a group in columns about as wide as the group is deep per unit, up one column and down the next.
+# Orders a group in columns, up one column and down the next, with about as many columns as make the columns'
+# pitch match the spacing of the flops along them.
 proc serpentine {units} {
   set xs [lmap unit $units {lindex $unit 1}]
   set ys [lmap unit $units {lindex $unit 2}]
@@ -139,6 +138,7 @@ proc port_order {count first} {
   return [lmap port [lsort -integer -index 1 $ports] {lindex $port 0}]
 }
 
+# Chains 0 to 15 on clk and chain 16 on ring_clk, each a group of equal size by place, threaded from its south end.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach {clock count first} {clk 16 0 ring_clk 1 16} {
   set units {}

@@ -23,10 +23,12 @@ if {[info exists ::env(DB_IN)]} {
 }
 
 # CONSTRAINTS
-# The flow leaves scan_en free, so that the shift paths between the chains' flops get hold repair as well.
+# The flow leaves scan_en free, so that the shift paths between the chains' flops get hold repair as well. Shift runs
+# at 10 ns, so scan_en itself is timed for hold alone.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 read_constraints
 set_dont_use $::env(DONT_USE)
@@ -47,8 +49,14 @@ if {[info exists ::env(DB_IN)]} {
 # OUTPUT
 # Each stage writes its database, a DEF for the open tools and sign-off, and a netlist for the equivalence check
 # without the cells that have no logic.
-set physical_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Every threshold flavour needs fill cells of its own implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 proc write_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
@@ -72,12 +80,13 @@ proc split_units {units count} {
 }
 
 # REPORTS
-# The specification holds SLVT cells to 25% of the standard cells.
+# The specification holds SLVT cells to 25% of the standard cells, taps and fill aside.
 proc report_flavour_share {} {
   set counts {}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::physical_cells && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
       dict incr counts $flavour
       incr total
     }

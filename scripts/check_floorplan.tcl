@@ -35,6 +35,23 @@ proc overlaps {a b} {
   lassign $b bx0 by0 bx1 by1
   return [expr {min($ax1, $bx1) - max($ax0, $bx0) > 1e-3 && min($ay1, $by1) - max($ay0, $by0) > 1e-3}]
 }
+# Routing level and box of each wire segment of a routed net.
+proc wire_segments {wire} {
+  set segments {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [[$shape getTechLayer] getRoutingLevel] [box [$shape getBox]]]
+      }
+    }
+  }
+  return $segments
+}
 
 # OUTLINE
 # The die must be an L whose one inner corner is the notch's south-west corner.
@@ -103,12 +120,9 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [box [$wire getBBox]] $notch]} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-      if {![$shape isVia] && [overlaps [box [$shape getBox]] $notch]} {
+  if {$wire ne "NULL"} {
+    foreach segment [wire_segments $wire] {
+      if {[overlaps [lindex $segment 1] $notch]} {
         lappend found "wire of [$net getName]"
         break
       }
@@ -199,7 +213,8 @@ if {[llength $bad]} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the L's core, and standard cells over the free area of each region.
+# Cells, taps and macros over the L's core, and standard cells over the free area of each region. Fill and decap
+# cells do not count.
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - ($notch_x - $core_x0)) * ($core_y1 - ($notch_y - $core_y0))}]
 set used 0.0
 set regions [dict create \
@@ -214,6 +229,9 @@ dict for {region area} $regions {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set used [expr {$used + $area}]
   if {![$inst isPlaced]} {
@@ -339,12 +357,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while {[$iterator next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      fail "signal net [$net getName] wired on [[$shape getTechLayer] getName]"
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] > 7} {
+      fail "signal net [$net getName] wired on M[lindex $segment 0]"
       break
     }
   }
@@ -411,6 +426,115 @@ if {$scan == 0} {
   fail "$loose of $scan scan flops have SE off the scan_en tree"
 } else {
   pass "$scan scan flops, every SE on scan_en"
+}
+
+# CHAINS
+# Each chain runs from scan_in[i] to scan_out[i] through buffers and SI pins alone: 16 balanced chains on clk and one
+# on ring_clk, every scan flop in exactly one, and none ending on a synchronizer's first stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+# The next scan flop or scan port behind a net, through buffers and inverters only.
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found [$term getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+set chained {}
+set lengths {}
+set bad {}
+for {set index 0} {$index <= 16} {incr index} {
+  set port [$block findBTerm scan_in\[$index\]]
+  if {$port eq "NULL"} {
+    lappend bad "no port scan_in\[$index\]"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend bad "chain $index branches or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      if {$next ne "scan_out\[$index\]"} {
+        lappend bad "chain $index ends on $next"
+      }
+      break
+    }
+    if {[dict exists $chained [$next getName]]} {
+      lappend bad "chain $index meets [$next getName] again"
+      break
+    }
+    dict set chained [$next getName] $index
+    if {[clock_port $next] ne [expr {$index < 16 ? "clk" : "ring_clk"}]} {
+      lappend bad "chain $index holds [$next getName] on [clock_port $next]"
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$last ne "" && [string match *first_stage* [$last getName]]} {
+    lappend bad "chain $index ends on synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+set core_lengths [lrange $lengths 0 15]
+if {[dict size $chained] != $scan} {
+  lappend bad "[dict size $chained] of $scan scan flops in chains"
+}
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 0.01 * [tcl::mathfunc::max {*}$core_lengths] + 2} {
+  lappend bad "clk chains unbalanced: $core_lengths"
+}
+if {[llength $bad]} {
+  fail "[llength $bad] chain faults: [lrange $bad 0 3]"
+} else {
+  pass "17 scan chains, [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops on clk and [lindex $lengths 16] on ring_clk"
 }
 
 if {$failures} {

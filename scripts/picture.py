@@ -58,6 +58,16 @@ for index in source.layer_indexes():
         for shape in top.shapes(index).each():
             cell.shapes(layers["PIN"]).insert(shape.bbox().enlarged(500, 500))
 
+# WIRES
+# A routed layout also shows its signal wires, one colour a layer.
+wire_styles = {"M2": 0x6080ff, "M3": 0x40b040, "M4": 0xe0a000, "M5": 0xc040c0, "M6": 0x00b0b0, "M7": 0xe04040}
+if globals().get("wires"):
+    for index in source.layer_indexes():
+        name = source.get_info(index).name
+        if name in wire_styles:
+            layers[name] = picture.layer(pya.LayerInfo(len(layers), 0, name))
+            cell.shapes(layers[name]).insert(top.shapes(index))
+
 # VIEW
 styles = {
     "DIE": (0x000000, 0xffffff, 1),
@@ -67,6 +77,7 @@ styles = {
     "BLOCKAGE": (0x30a030, 0x30a030, 5),
     "PIN": (0x000000, 0x000000, 0),
 }
+styles.update({name: (color, color, 0) for name, color in wire_styles.items() if name in layers})
 view = pya.LayoutView()
 view.show_layout(picture, False)
 view.set_config("background-color", "#ffffff")
@@ -74,7 +85,7 @@ view.set_config("grid-visible", "false")
 view.clear_layers()
 for name, (frame, fill, dither) in styles.items():
     props = pya.LayerPropertiesNode()
-    props.source = f"{list(layers).index(name)}/0"
+    props.source = f"{picture.get_info(layers[name]).layer}/0"
     props.frame_color = frame
     props.fill_color = fill
     props.dither_pattern = dither
