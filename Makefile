@@ -48,13 +48,16 @@ export REPORTS_DIR := $(REPORTS)
 export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
 
-.PHONY: synth floorplan place cts route equiv early picture check check-cases clean FORCE
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts route final equiv early picture pictures check check-cases clean FORCE
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 picture: $(RESULTS)/place.png
+pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs or its settings change, not their dates. Its stamp holds their hash
@@ -78,6 +81,8 @@ $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/clock.tcl,$(PNR_SETTINGS))
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/route.tcl,$(PNR_SETTINGS))
+$(RESULTS)/6_final.stamp: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/final.tcl,$(PNR_SETTINGS))
 
 # STAGES
 $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp
@@ -96,9 +101,52 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
 	DB_IN=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(REPORTS)/5_route.log 2>&1 || { tail -20 $(REPORTS)/5_route.log; exit 1; }
 
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.stamp
+	DB_IN=$(RESULTS)/5_route.odb $(PNR_CMD) flow/final.tcl > $(REPORTS)/6_final.log 2>&1 || { tail -20 $(REPORTS)/6_final.log; exit 1; }
+
+# Every stage also writes its DEF and netlist.
+$(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb ;
+
+# The GDS is merged from the final DEF and the platform's cell layouts, with the platform's layer map.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/6_final.def -rd gds=$@ > $(REPORTS)/6_gds.log 2>&1 || { tail -20 $(REPORTS)/6_gds.log; exit 1; }
+
+# REVISION B
+# The ECO runs on the routed base with the revision's constraints, so its results sit in a folder of their own.
+ECO_RESULTS := build/$(DESIGN)_eco
+ECO_REPORTS := $(ECO_RESULTS)/reports
+.PHONY: eco eco-report eco-report-cases eco-equiv
+eco: $(ECO_RESULTS)/eco.gds
+
+$(ECO_RESULTS)/eco.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
+	@mkdir -p $(ECO_REPORTS)
+	DB_IN=$< SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
+
+$(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v: $(ECO_RESULTS)/eco.odb ;
+
+$(ECO_RESULTS)/eco.gds: $(ECO_RESULTS)/eco.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(ECO_RESULTS)/eco.def -rd gds=$@ > $(ECO_REPORTS)/eco_gds.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_gds.log; exit 1; }
+
+# Instances added, removed, resized and moved against the base, and its clock tree, which must not change.
+eco-report: $(ECO_RESULTS)/eco.def
+	python3 scripts/eco_report.py $(RESULTS)/6_final.def $< --moved-pins 'exp_*' > $(ECO_REPORTS)/eco_report.txt || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
+	@cat $(ECO_REPORTS)/eco_report.txt
+
+# The report must reject a revision that moves a clock buffer and changes too many cells.
+eco-report-cases:
+	@mkdir -p $(REPORTS)
+	! python3 scripts/eco_report.py tests/cases/eco_base.def tests/cases/eco_bad.def > $(REPORTS)/eco_report_cases.log 2>&1
+	@grep FAIL $(REPORTS)/eco_report_cases.log
+
+eco-equiv: $(ECO_RESULTS)/eco.v
+	$(EQUIV_CMD) $< $(ECO_RESULTS)/equiv > $(ECO_REPORTS)/equiv.log 2>&1 || { tail -20 $(ECO_REPORTS)/equiv.log; exit 1; }
+	@tail -3 $(ECO_REPORTS)/equiv.log
+
 # EQUIVALENCE
 # The last netlist of the flow is proved equal to the RTL.
-EQUIV_NETLIST ?= $(RESULTS)/3_place.v
+EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_CMD) $< $(RESULTS)/equiv > $(REPORTS)/equiv.log 2>&1 || { tail -20 $(REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(REPORTS)/equiv.log
@@ -113,6 +161,14 @@ early: $(RESULTS)/3_place.def
 # The picture is drawn by the layout viewer, because the timer's own image writer fails on this machine.
 $(RESULTS)/place.png: $(RESULTS)/3_place.odb
 	$(PICTURE_CMD) -rd def=$(RESULTS)/3_place.def -rd image=$@ > $(REPORTS)/picture.log 2>&1
+
+$(RESULTS)/route.png: $(RESULTS)/6_final.odb
+	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd wires=1 -rd image=$@ > $(REPORTS)/picture_route.log 2>&1
+
+# Track use of the routed wires in 5 um tiles, the highest over M2 to M7.
+$(RESULTS)/congestion.png: $(RESULTS)/6_final.odb scripts/congestion.py
+	klayout -zz -r scripts/congestion.py -rd def=$(RESULTS)/6_final.def -rd image=$@ > $(REPORTS)/congestion.log 2>&1
+	@cat $(REPORTS)/congestion.log
 
 check: $(RESULTS)/3_place.odb
 	DEF_IN=$(RESULTS)/3_place.def $(CHECK_CMD) scripts/check_floorplan.tcl
