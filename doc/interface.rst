@@ -163,7 +163,8 @@ skid registers directly.
      - chain outputs, as scan_in
 
 The scan chains are stitched after placement. Until then the RTL drives
-``scan_out`` low and reads ``scan_mode`` only in the reset synchronizers.
+``scan_out`` low. ``scan_mode`` holds off the reset synchronizers'
+asynchronous clears, so that in test the reset comes from the scan chains.
 
 Valid/ready rules
 -----------------

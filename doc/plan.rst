@@ -551,8 +551,10 @@ stages make both edges synchronous, so an asynchronous assertion never
 reaches the D logic of the synchronous-reset flip-flops or the memories'
 write controls in mid-cycle. Only the first two stages have asynchronous
 clears, because ASAP7's scan flip-flops have none. In scan mode
-(scan_mode = 1) the synchronizer's output follows the reset pin, so the
-tester controls the reset.
+(scan_mode = 1) the asynchronous clear is held off, so the reset comes only
+from the plain stages, which are scan flip-flops that the tester loads
+through the chains. The raw reset pin thus reaches nothing but the
+synchronizers' clear pins.
 
 A core reset drops the batches in flight, empties the buffers, clears the
 state and control registers, and keeps the bundle and constant memories.
