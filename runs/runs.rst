@@ -54,3 +54,12 @@ the first column.
      - 0
      - 
      - 23,882
+   * - 04_first_signoff
+     - before 1269ad3
+     - GDS, whole sign-off
+     - +10.5
+     - 0
+     - -5.5
+     - 0
+     - 0 router, 86 deck
+     - 24,280
