@@ -62,4 +62,4 @@ the first column.
      - -5.5
      - 0
      - 0 router, 86 deck
-     - 24,280
+     - 24,366
