@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "each reset passes its own two-flop synchronizer with asynchronous clear"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan mode holds the synchronizers' clears off, so the reset comes from the scan chains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge_q", "u_core_reset.reset_stage[1]"]
 reason = "the ring handshake's request and acknowledge levels and the core reset each enter a two-flop synchronizer"
