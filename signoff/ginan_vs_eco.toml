@@ -58,3 +58,25 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func_eco"]
 reason = "each reset passes its own two-flop synchronizer with asynchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge_q", "u_core_reset.reset_stage[1]"]
+reason = "the ring handshake's request and acknowledge levels and the core reset each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_data_q", "u_ring_node.access_write_q", "u_ring_node.access_address_q"]
+reason = "held from before the request rises until the acknowledge; the core acts on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_registers.read_data_q"]
+reason = "held from the acknowledge until the request falls; the node captures it on the synchronized acknowledge"
+
+# POWER
+[power]
+mode = "func_eco"
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
