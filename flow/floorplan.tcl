@@ -227,7 +227,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Wider cut pitches than the via rules give, because the default arrays break the V6 to V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack from M5 to M8 is limited to eight rows of cuts (600 nm). Across the whole M8 strap it left M6 pads 1.5 um
+# tall, where M6 runs east-west and allows 640 nm, and one row of V7 more than of V6, whose end cuts then lacked the
+# 11 nm of M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are horizontal M4 bars, crossed here by M5 straps that meet the core's M6.

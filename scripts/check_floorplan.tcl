@@ -9,7 +9,18 @@ proc pass {message} {
 }
 
 # SETTINGS
-set util_max [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 0.63}]
+# The outline is sized for 62% of the L's core once placed, and a placed layout must stay within a point of that.
+# The clock tree, hold buffers and repair on global routes then add about two points, so a routed layout
+# (CHECK_STAGE=routed) is held to 65% only.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+switch $stage {
+  placed { lassign {0.61 0.63} util_min util_max }
+  routed { lassign {0.0 0.65} util_min util_max }
+  default {
+    puts "FAIL no utilization bound for stage $stage"
+    exit 1
+  }
+}
 set region_max 0.80
 set min_channel 10.0
 set centroid_reach 10.0
@@ -250,10 +261,13 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / $core_area}]
+set percent [format %.1f [expr {100 * $utilization}]]
 if {$utilization > $util_max} {
-  fail "utilization [format %.1f [expr {100 * $utilization}]]% over the L, above [format %.0f [expr {100 * $util_max}]]%"
+  fail "utilization $percent% over the L, above [format %.0f [expr {100 * $util_max}]]% for a $stage layout"
+} elseif {$utilization < $util_min} {
+  fail "utilization $percent% over the L, below [format %.0f [expr {100 * $util_min}]]% for a $stage layout"
 } else {
-  pass "utilization [format %.1f [expr {100 * $utilization}]]% over the L's core of [format %.0f $core_area] um2"
+  pass "utilization $percent% over the L's core of [format %.0f $core_area] um2, $stage"
 }
 dict for {region area} $regions {
   set density [expr {[dict get $cells $region] / max(1.0, [dict get $free $region])}]
