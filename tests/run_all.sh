@@ -28,6 +28,7 @@ step unit make unit THREADS="$THREADS"
 step bench make bench THREADS="$THREADS"
 step bench-sim make bench-sim
 step mutants make mutants THREADS="$THREADS"
+step coverage signoff run signoff/ginan_vs.toml --only coverage -j "$THREADS" --out build/signoff/coverage
 
 # FLOW AT FULL SIZE
 step synth make synth THREADS="$THREADS"
@@ -36,8 +37,18 @@ step place make place THREADS="$THREADS"
 step early make early THREADS="$THREADS"
 step floorplan-check make check
 step floorplan-check-rejects make check-cases
-step equiv make equiv THREADS="$THREADS"
-step scan-shift make scan-shift
+step cts make cts THREADS="$THREADS"
+step route make route THREADS="$THREADS"
+step final make final THREADS="$THREADS"
+
+# ROUTED DESIGN
+# The sign-off command judges the routed layout: an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro, an unconnected supply, an unrouted net, a router violation or a negative slack fails this step
+# unless signoff/pending lists it.
+step layout-signoff signoff run signoff/ginan_vs.toml -j "$THREADS" --out build/signoff/ci_layout \
+  --only placement,macros,grid,routing,parasitics,constrained,sdc,exceptions,slack
+step equiv make equiv THREADS="$THREADS" EQUIV_NETLIST=build/ginan_vs/6_final.v
+step scan-shift make scan-shift SCAN_NETLIST=build/ginan_vs/6_final.v
 step scan-shift-rejects make scan-shift-self-test
 step cell-figures make cell-figures
 step cell-figures-rejects make cell-figures-cases
