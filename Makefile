@@ -18,6 +18,7 @@ corner_libs = $(foreach flavour,$(FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
 export SLOW_LIB_FILES := $(strip $(call corner_libs,SS))
 export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 export MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -49,7 +50,7 @@ export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final equiv early picture pictures check check-cases clean FORCE
+.PHONY: synth floorplan place cts route final handoff equiv early picture pictures check check-routed check-cases clean FORCE
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -110,6 +111,37 @@ $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb ;
 # The GDS is merged from the final DEF and the platform's cell layouts, with the platform's layer map.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/6_final.def -rd gds=$@ > $(REPORTS)/6_gds.log 2>&1 || { tail -20 $(REPORTS)/6_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The layout, netlist and extraction are the final stage's. Abstract, constraints and timing views are written from
+# the final database, the timing views one corner a session.
+HANDOFF := $(RESULTS)/handoff
+LIB_FILES_SS := $(SLOW_LIB_FILES)
+LIB_FILES_FF := $(FAST_LIB_FILES)
+LIB_FILES_TT := $(TYPICAL_LIB_FILES)
+handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _SS.lib _FF.lib _TT.lib _func.sdc _shift.sdc)
+
+$(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(DESIGN).%: $(RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	HANDOFF_VIEW=lef HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_lef.log 2>&1 || { tail -20 $(REPORTS)/handoff_lef.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.odb flow/handoff.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_$*_sdc.log 2>&1 || { tail -20 $(REPORTS)/handoff_$*_sdc.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(SDC_FILE)
+	@mkdir -p $(@D)
+	HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(LIB_FILES_$*)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_$*.log 2>&1 || { tail -20 $(REPORTS)/handoff_$*.log; exit 1; }
+	@grep -E "^worst slack" $(REPORTS)/handoff_$*.log || true
 
 # REVISION B
 # The ECO runs on the routed base with the revision's constraints, so its results sit in a folder of their own.
@@ -172,6 +204,10 @@ $(RESULTS)/congestion.png: $(RESULTS)/6_final.odb scripts/congestion.py
 
 check: $(RESULTS)/3_place.odb
 	DEF_IN=$(RESULTS)/3_place.def $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# The routed layout is held to a looser utilization bound than the placed one (see the script).
+check-routed: $(RESULTS)/6_final.odb
+	DEF_IN=$(RESULTS)/6_final.def CHECK_STAGE=routed $(CHECK_CMD) scripts/check_floorplan.tcl
 
 # The check must reject a floorplan that breaks its rules.
 check-cases:
