@@ -713,6 +713,36 @@ paths gain the same time, and the channels keep room for the hold buffers
 that remain. ring_clk gets a small tree of its own in the south-west. The
 port registers are balanced within sign-off's skew bound.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 09f93cf. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline below comes
+from the first placement of the frozen RTL at 62% utilization over the L
+and joins the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - placed standard-cell area (9,700 scan flip-flops in)
+     - 9,131.6 um2, plus 206.0 um2 of taps
+   * - macros
+     - 14,606.6 um2
+   * - bounding box W x H
+     - 315.36 x 157.68 um (49,726 um2)
+   * - notch, north-east
+     - 126.14 x 78.84 um, from x = 189.22 um and y = 78.84 um
+   * - area of the L, 0.8 W H
+     - 39,781 um2
+   * - core of the L (rows inside the die's margins)
+     - 38,764 um2, at 61.8% utilization after placement
+
+W and H follow from (standard cells + taps + macros) / 0.62 over the L's
+core, with W = 2H and the notch 0.4W by H/2, rounded to four rows.
+
 Revision B
 ----------
 
