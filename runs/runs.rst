@@ -63,3 +63,12 @@ the first column.
      - 0
      - 0 router, 86 deck
      - 24,366
+   * - 05_clock_tree_and_signoff
+     - ca9bed0
+     - GDS, whole sign-off
+     - +41.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 24,423

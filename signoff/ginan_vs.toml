@@ -39,6 +39,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
+# REGISTERS THAT SYNTHESIS RENAMES
+# Synthesis names the registers of two-dimensional arrays (the delay lines' stages, the export buffer's entries)
+# otherwise than the RTL reader does, so the register-by-register comparison pairs them with nothing and finds their
+# loads different. The equivalence checker proves the final netlist equal to the RTL with these modules in
+# (make equiv), and the gate-level runs of the testbench pass on it.
+[[retimed]]
+registers = ["u_export_unit.*", "u_export_port.*", "u_ring_node.*", "lane_gen[0].u_lane.u_collector.*",
+             "lane_gen[1].u_lane.u_collector.*", "lane_gen[0].u_lane.export_read_q", "lane_gen[1].u_lane.export_read_q"]
+reason = "two-dimensional register arrays are named otherwise by synthesis; proved equal by the equivalence checker"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
