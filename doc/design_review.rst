@@ -57,8 +57,9 @@ covers it. Testbench runs are named by their plusargs in design.json.
      - high
      - Regions sized from their contents at about 62%; lane 1 reaches west
        to about x = 100 um (plan.rst, floorplan).
-     - floorplan check's region density on the placed design; congestion
-       map of each placement in runs/
+     - floorplan check's region density on the placed design
+       (scripts/check_floorplan.tcl); runs/02_first_placement.rst;
+       congestion map in runs/05_clock_tree_and_signoff.rst
    * - 5
      - Macro Liberty power of 1.345 pJ per clock edge per clock pin plus
        the stated estimates gives about 290 mW ungated, against a grid
@@ -66,7 +67,8 @@ covers it. Testbench runs are named by their plusargs in design.json.
      - high
      - Every macro clock pin is gated by its own clock gate; the grid is
        sized from the current that sign-off counts.
-     - sign-off power and ir checks at the first full pass
+     - sign-off power and ir checks, runs/05_clock_tree_and_signoff.rst:
+       178.4 mW with 79% in the macros; the drop is still open
    * - 6
      - A registered exp_ready makes the port move on one vector late: the
        held vector is lost and a taken one is sent again.
@@ -86,13 +88,13 @@ covers it. Testbench runs are named by their plusargs in design.json.
        macros' 50 ps hold figure fails by about 9 ps at some 5,000 inputs.
      - medium
      - The early branch is sized at FF (about 35 ps there).
-     - the first clock-tree run's FF hold report in runs/
+     - the clock-tree hold report at FF, runs/05_clock_tree_and_signoff.rst
    * - 9
      - Revision B's export margin assumed 340 um of wire; the farthest new
        pin is about 430 um away and weak repeaters miss by about 180 ps.
      - medium
      - Budget derived from the farthest pin with strong repeaters.
-     - revision B trial ECO before RTL freeze
+     - runs/06_revision_b_trial.rst
    * - 10
      - The locked attr\_ and exp\_ budgets name mode func, which the
        revision's configuration lacks.
@@ -105,7 +107,7 @@ covers it. Testbench runs are named by their plusargs in design.json.
        1.0.
      - medium
      - None while two lanes fit; the first synthesis decides.
-     - first synthesis cell count in runs/
+     - runs/01_first_synthesis.rst
    * - 12
      - The vec4 result writes x,y before z,w and the scalar result the
        other way round, so which one lands last depends on the component.
