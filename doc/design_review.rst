@@ -101,7 +101,8 @@ covers it. Testbench runs are named by their plusargs in design.json.
      - medium
      - Those entries are optional in the limits; all others name func*
        and shift*.
-     - ``signoff run --early`` on the revision's configuration
+     - ``signoff run --early`` on the revision's configuration, which
+       passed (runs/06_revision_b_trial.rst)
    * - 11
      - With LANES = 1 the throughput figure is 2.0 against the limit of
        1.0.
