@@ -46,7 +46,7 @@ they stay listed here.
 - 5, ``rtl/leading_zero_count.sv:25``, one bit of the vec4 slot's
   leading-zero count inverted. It matters only when the sum's one set bit
   is the sticky bit below the product's last place, which needs
-  0 < |a x b + c| below one unit of the product's last place. Operands are
+  0 < abs(a x b + c), below one unit of the product's last place. Operands are
   flushed, so a nonzero product is at least 2^46 such units, and a finer c
   is below 2^24 of them. The new cancellation tests reach leading-zero
   counts from 0 to 56 and never that case.
