@@ -81,3 +81,9 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_vertex_cycles_per_bundle"
 max = 1.0
+
+# OUTLINE
+# The L's bounding box at RTL freeze: 315.36 x 157.68 um, from 62% utilization over the L.
+[[goal]]
+figure = "die_area_um2"
+max = 49726.0
