@@ -214,6 +214,9 @@ check-cases:
 	@mkdir -p $(REPORTS)
 	! DEF_IN=tests/cases/floorplan_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_cases.log 2>&1
 	@grep FAIL $(REPORTS)/check_cases.log
+	! DEF_IN=tests/cases/grid_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_grid_cases.log 2>&1
+	@grep "FAIL supply: VDD .* instance pins without a path" $(REPORTS)/check_grid_cases.log
+	@grep "FAIL supply: VSS .* instance pins without a path" $(REPORTS)/check_grid_cases.log
 
 clean:
 	rm -rf $(RESULTS)

@@ -342,6 +342,38 @@ if {[llength $bad]} {
   pass "[llength [$block getBTerms]] pins on their interface's edge and layers, export in bus order"
 }
 
+# SUPPLY
+# Every supply shape and every macro and cell supply pin must reach the net's pins on M9, which feed the block.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "supply: no net $net_name"
+    continue
+  }
+  set top_pins 0
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M9"} {
+          incr top_pins
+        }
+      }
+    }
+  }
+  set report [file join [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "/tmp"}] supply_$net_name.rpt]
+  if {$top_pins == 0} {
+    fail "supply: $net_name has no pins on M9"
+  } elseif {[catch {check_power_grid -net $net_name -error_file $report} message]} {
+    set text [read [open $report]]
+    set shapes [regexp -all {Unconnected shape} $text]
+    set pins [regexp -all {Unconnected instance} $text]
+    set first [lindex [regexp -inline {inst:(\S+)} $text] 1]
+    fail "supply: $net_name has $shapes shapes and $pins instance pins without a path to its M9 pins, first $first ($message)"
+  } else {
+    pass "supply: every shape and instance pin of $net_name reaches its $top_pins M9 pin shapes"
+  }
+}
+
 # ROUTING LAYERS
 # Signals on M1 to M7 by the flow's settings and by the wires; supply pins and the mesh on M8 and M9.
 set settings [read [open [file join $flow_dir setup.tcl]]][read [open [file join $flow_dir floorplan.tcl]]]
