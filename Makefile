@@ -50,7 +50,7 @@ export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final handoff equiv early picture pictures check check-routed check-cases clean FORCE
+.PHONY: synth floorplan place cts route final equiv early picture pictures check check-routed check-cases clean FORCE
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -112,37 +112,6 @@ $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb ;
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/6_final.def -rd gds=$@ > $(REPORTS)/6_gds.log 2>&1 || { tail -20 $(REPORTS)/6_gds.log; exit 1; }
 
-# HAND-OFF VIEWS
-# The layout, netlist and extraction are the final stage's. Abstract, constraints and timing views are written from
-# the final database, the timing views one corner a session.
-HANDOFF := $(RESULTS)/handoff
-LIB_FILES_SS := $(SLOW_LIB_FILES)
-LIB_FILES_FF := $(FAST_LIB_FILES)
-LIB_FILES_TT := $(TYPICAL_LIB_FILES)
-handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _SS.lib _FF.lib _TT.lib _func.sdc _shift.sdc)
-
-$(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(DESIGN).%: $(RESULTS)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
-
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(@D)
-	HANDOFF_VIEW=lef HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
-	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_lef.log 2>&1 || { tail -20 $(REPORTS)/handoff_lef.log; exit 1; }
-
-$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.odb flow/handoff.tcl constraints/%.sdc
-	@mkdir -p $(@D)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
-	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_$*_sdc.log 2>&1 || { tail -20 $(REPORTS)/handoff_$*_sdc.log; exit 1; }
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(SDC_FILE)
-	@mkdir -p $(@D)
-	HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_DIR=$(@D) CORNER_LIB_FILES="$(LIB_FILES_$*)" \
-	  $(PNR_CMD) flow/handoff.tcl > $(REPORTS)/handoff_$*.log 2>&1 || { tail -20 $(REPORTS)/handoff_$*.log; exit 1; }
-	@grep -E "^worst slack" $(REPORTS)/handoff_$*.log || true
-
 # REVISION B
 # The ECO runs on the routed base with the revision's constraints, so its results sit in a folder of their own.
 ECO_RESULTS := build/$(DESIGN)_eco
@@ -156,7 +125,7 @@ $(ECO_RESULTS)/eco.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl const
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
 
-$(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v: $(ECO_RESULTS)/eco.odb ;
+$(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v $(ECO_RESULTS)/eco.spef: $(ECO_RESULTS)/eco.odb ;
 
 $(ECO_RESULTS)/eco.gds: $(ECO_RESULTS)/eco.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(ECO_RESULTS)/eco.def -rd gds=$@ > $(ECO_REPORTS)/eco_gds.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_gds.log; exit 1; }
@@ -175,6 +144,96 @@ eco-report-cases:
 eco-equiv: $(ECO_RESULTS)/eco.v
 	$(EQUIV_CMD) $< $(ECO_RESULTS)/equiv > $(ECO_REPORTS)/equiv.log 2>&1 || { tail -20 $(ECO_REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(ECO_REPORTS)/equiv.log
+
+# HAND-OFF VIEWS
+# Each revision's views go into a folder of their own. The layout, netlist and extraction are copied from the
+# revision's results. The abstract, both modes' constraints and the timing views are written from its database, the
+# timing views one corner a session.
+HANDOFF := $(RESULTS)/handoff
+HANDOFF_LOGS := $(REPORTS)/handoff
+HANDOFF_CORNERS := SS FF TT
+NOTCH_CMD := klayout -zz -r scripts/check_notch.py
+LIB_FILES_SS := $(SLOW_LIB_FILES)
+LIB_FILES_FF := $(FAST_LIB_FILES)
+LIB_FILES_TT := $(TYPICAL_LIB_FILES)
+
+# Arguments: the revision, its results folder, its final stage and its modes. The first mode gives the timing views.
+define handoff_views
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(4:%=_%.sdc))
+
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(1)/$(DESIGN).%: $(2)/$(3).%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(DESIGN).lef: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
+	HANDOFF_VIEW=lef HANDOFF_DB=$(2)/$(3).odb HANDOFF_SPEF=$(2)/$(3).spef HANDOFF_DIR=$$(@D) \
+	  CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/lef.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$$* HANDOFF_DB=$(2)/$(3).odb HANDOFF_SPEF=$(2)/$(3).spef HANDOFF_DIR=$$(@D) \
+	  CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/sdc_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(DESIGN)_%.lib: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
+	HANDOFF_VIEW=lib HANDOFF_MODE=$(firstword $(4)) HANDOFF_CORNER=$$* HANDOFF_DB=$(2)/$(3).odb \
+	  HANDOFF_SPEF=$(2)/$(3).spef HANDOFF_DIR=$$(@D) CORNER_LIB_FILES="$$(LIB_FILES_$$*)" \
+	  $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/lib_$$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/lib_$$*.log; exit 1; }
+	@grep -E "^worst slack" $(HANDOFF_LOGS)/$(1)/lib_$$*.log
+
+# READ-BACK
+# The layout and the abstract must leave the notch free. The abstract and every corner's timing view are read into the
+# router, the netlist is held against the extraction, and each mode's constraints go into the timer with both.
+handoff-check-$(1): handoff-check-$(1)-views $(4:%=handoff-check-$(1)-%)
+
+handoff-check-$(1)-views: handoff-$(1)
+	$(NOTCH_CMD) -rd layout=$(HANDOFF)/$(1)/$(DESIGN).gds > $(HANDOFF_LOGS)/$(1)/check_notch.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/$(1)/check_notch.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/$(1)/check_notch.log
+	DESIGN=$(DESIGN) ABSTRACT_LEF=$(HANDOFF)/$(1)/$(DESIGN).lef \
+	  ABSTRACT_LIBS="$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(DESIGN)_%.lib)" \
+	  $(PNR_CMD) scripts/check_abstract.tcl > $(HANDOFF_LOGS)/$(1)/check_abstract.log 2>&1 \
+	  || { grep -E "^FAIL" $(HANDOFF_LOGS)/$(1)/check_abstract.log | head -20; tail -3 $(HANDOFF_LOGS)/$(1)/check_abstract.log; exit 1; }
+	@grep -E "^(size|LEF signal|  |obstructions|ok)" $(HANDOFF_LOGS)/$(1)/check_abstract.log
+	python3 scripts/check_handoff.py nets $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN).spef
+
+handoff-check-$(1)-%: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN).spef
+	DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(DESIGN).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN).spef \
+	  HANDOFF_SDC=$$< $(PNR_CMD) scripts/check_constraints.tcl > $(HANDOFF_LOGS)/$(1)/check_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)/check_$$*.log; exit 1; }
+	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/$(1)/check_$$*.log
+endef
+
+# Revision B's views are made once its ECO has run.
+HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b)
+$(eval $(call handoff_views,base,$(RESULTS),6_final,func shift))
+$(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
+.PHONY: handoff handoff-check handoff-check-cases $(foreach revision,base revision_b,handoff-$(revision) \
+  handoff-check-$(revision) handoff-check-$(revision)-views)
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+handoff-check: $(HANDOFF_REVISIONS:%=handoff-check-%)
+
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+
+# Each read-back must reject its own bad case: a wire in the notch, pins missing on either side and obstructions in the
+# notch, a net without parasitics, and constraints that name objects the netlist lacks.
+CASES := tests/cases
+handoff-check-cases:
+	@mkdir -p $(HANDOFF_LOGS)
+	! $(NOTCH_CMD) -rd layout=$(CASES)/notch_bad.def > $(HANDOFF_LOGS)/cases_notch.log 2>&1
+	@grep FAIL $(HANDOFF_LOGS)/cases_notch.log
+	! DESIGN=$(DESIGN) ABSTRACT_LEF=$(CASES)/handoff_bad.lef ABSTRACT_LIBS=$(CASES)/handoff_bad.lib \
+	  $(PNR_CMD) scripts/check_abstract.tcl > $(HANDOFF_LOGS)/cases_abstract.log 2>&1
+	@grep FAIL $(HANDOFF_LOGS)/cases_abstract.log
+	! python3 scripts/check_handoff.py nets $(CASES)/handoff_bad.v $(CASES)/handoff_bad.spef > $(HANDOFF_LOGS)/cases_nets.log 2>&1
+	@grep FAIL $(HANDOFF_LOGS)/cases_nets.log
+	DESIGN=$(DESIGN) HANDOFF_NETLIST=$(CASES)/handoff_bad.v HANDOFF_SDC=$(CASES)/handoff_bad.sdc \
+	  $(PNR_CMD) scripts/check_constraints.tcl > $(HANDOFF_LOGS)/cases_timer.log 2>&1
+	! python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/cases_timer.log > $(HANDOFF_LOGS)/cases_constraints.log 2>&1
+	@grep FAIL $(HANDOFF_LOGS)/cases_constraints.log
 
 # EQUIVALENCE
 # The last netlist of the flow is proved equal to the RTL.

@@ -53,5 +53,10 @@ step scan-shift-rejects make scan-shift-self-test
 step cell-figures make cell-figures
 step cell-figures-rejects make cell-figures-cases
 
+# HAND-OFF VIEWS
+step handoff make handoff THREADS="$THREADS"
+step handoff-check make handoff-check THREADS="$THREADS"
+step handoff-check-rejects make handoff-check-cases THREADS="$THREADS"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
