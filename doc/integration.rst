@@ -1,0 +1,382 @@
+Ginan-VS integration notes
+==========================
+
+``ginan_vs`` is a hard block of the GPU, placed twice. Both instances use
+one GDS and one set of views, because the register ring addresses its nodes
+by position and no strap pin tells them apart. We deliver the block in two
+revisions that differ only in the export port. The base keeps the export
+pins on the east edge of the south leg. Revision B moves them to the north
+edge of the west leg and tightens the export and attribute budgets, for a
+top in which the primitive assembler has moved. The ports, their protocols
+and the registers are specified in ``doc/interface.rst``.
+
+Outline
+-------
+
+The outline is an L: a bounding box of 315.36 x 157.68 um less a north-east
+notch of 126.14 x 78.84 um whose south-west corner is at (189.216, 78.84)
+um. The notch belongs to the top and holds the tiler's buffers. Nothing of
+the block lies in it on any layer: no row, cell, pin, supply strap, route or
+obstruction.
+
+LEF has no L-shaped macro, so the abstract's SIZE is the bounding box. Its
+obstructions cover every layer from the wells to M9 and Pad over the L and
+leave the notch open, so the top can route through the notch on every layer.
+A placer that reserves a block's whole SIZE must be told that the notch's
+rows belong to the top. Over the L the top routes nothing of its own.
+
+Pins
+----
+
+Signal pins sit on the die edge, on M4 or M6 on the west and east edges and
+on M5 or M7 on the south and north edges. The table gives the base's pins
+with the spans of run NN, in coordinates from the die's south-west corner.
+The floorplan script places clk and rst_n at fixed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - pins
+     - edge
+     - layers
+     - span or place, um
+   * - ``attr_*`` (131)
+     - west
+     - M4, M6
+     - y = 36.4 to 69.6
+   * - ``ld_*`` (141)
+     - west
+     - M4, M6
+     - y = 80.8 to 92.0
+   * - ``exp_*`` (131)
+     - east, south leg
+     - M6
+     - y = 14.7 to 31.3, in bus order
+   * - ``ring_*`` (22)
+     - south
+     - M5, M7
+     - x = 49.5 to 50.7
+   * - ``scan_*`` (36)
+     - south
+     - M5, M7
+     - x = 50.7 to 51.2 and 118.4 to 120.0, scan_mode at 79.9
+   * - ``clk``
+     - south
+     - M5
+     - x = 134.028
+   * - ``rst_n``
+     - south
+     - M5
+     - x = 136.044
+
+On the base's east edge the export pins run from south to north as
+exp_valid, exp_ready, exp_last and then exp_data[0] to exp_data[127] at a
+pitch of 0.128 um, so exp_data[127] is nearest the notch.
+
+Revision B removes those pins and places the same 131 pins on M7 along the
+north edge of the west leg, over the stretches of the top row that no macro
+covers, at one pitch (0.589 um in the trial of
+``runs/06_revision_b_trial.rst``). They keep the base's sequence and its
+sense round the die: from the notch westward come exp_valid, exp_ready,
+exp_last and then exp_data[0] to exp_data[127], so exp_data[0] is the data
+bit nearest the notch. Every other pin stays where the base has it.
+
+This order puts exp_ready beside the corridor that carries the export nets
+from the export port, and exp_ready has the least slack of the revision
+because it drives the port's register enables without a register of its own.
+The opposite order, with exp_data[0] westmost, put exp_ready about 400 um of
+route from the export registers and missed setup by 50.7 ps in the trial. If
+the top needs that order, the export port must move toward the corridor's
+bend (about x = 185, y = 70 um) in a new base. No RTL change helps, since
+exp_ready must drive the enables directly.
+
+Power
+-----
+
+The supply pins are the block's own mesh, VDD and VSS straps on M8 and M9 (7
+VDD and 8 VSS shapes on M8, 15 of each on M9 in run NN). The top's grid
+lands on the M9 straps and adds no strap of its own across the L. The notch
+has no supply shape of the block.
+
+The specification allows a static drop of 3% per rail from the top's supply
+to every cell. The block's own grid, from its M9 pins to its cells, takes
+the share below at the workload's power, and the top's grid must stay within
+the rest of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - power at the workload (estimate)
+     - 178.4 mW, 79% in the macros (run 05)
+   * - static drop in the block, VDD
+     - (run NN)
+   * - static drop in the block, VSS
+     - (run NN)
+
+Clocks
+------
+
+Both clocks enter on the south edge and each has a tree of its own inside
+the block. The top delivers them at its pins and counts no latency for the
+block, because the timing views measure from the clock pins and carry the
+block's trees (min_clock_tree_path and max_clock_tree_path of the clock
+pins). The ring needs clk to run at least four times as fast as ring_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 18 18 18
+
+   * - clock
+     - period
+     - corner
+     - insertion delay, min to max
+     - mean
+     - skew at the registers
+   * - clk
+     - 0.952 ns, 10 ns in shift
+     - SS
+     - 246 to 349 ps (run NN)
+     - 332 ps (run NN)
+     - 103 ps (run NN)
+   * - clk
+     -
+     - FF
+     - 126 to 196 ps (run NN)
+     - 186 ps (run NN)
+     - 70 ps (run NN)
+   * - ring_clk
+     - 10 ns, asynchronous to clk
+     - SS
+     - 98 to 103 ps (run NN)
+     - 101 ps (run NN)
+     - 5 ps (run NN)
+   * - ring_clk
+     -
+     - FF
+     - 50 to 53 ps (run NN)
+     - 52 ps (run NN)
+     - 4 ps (run NN)
+
+The figures are at the registers of the tree, without derate. The macros'
+clock pins hang on an early branch of the clk tree and are not in them.
+
+Resets
+------
+
+rst_n resets the core and ring_rst_n the register ring. Both are active low
+and may be asserted at any time, because each enters a synchronizer that
+clears at once and releases through two edges of its own clock. Each must be
+held low for at least two cycles of its clock, with the clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - effect at the ports
+   * - rst_n falls
+     - attr_ready, ld_ready and exp_valid are low after the second clk
+       edge. The ring keeps running and refuses frames to this node.
+   * - rst_n rises
+     - ld_ready is high from the fifth clk edge, so the first state-load
+       beat can be taken at the sixth. No batch is taken until the first
+       load has ended.
+   * - ring_rst_n falls
+     - ring_out_valid and ring_out_start are low after the second ring_clk
+       edge. The core's work goes on.
+   * - ring_rst_n rises
+     - the node takes frames whose start byte is sampled at the fifth
+       ring_clk edge or later.
+
+Either reset may be asserted and released without the other. In test
+(scan_mode = 1) the synchronizers' asynchronous clears are held off and the
+reset comes from the scan chains, so the tester controls it. The timing
+views carry setup arcs on rst_n and ring_rst_n, because the block bounds
+their delay to its synchronizers to one clk period. The top may time them
+against those arcs or treat both resets as asynchronous.
+
+Register ring
+-------------
+
+The two instances and the host form one ring: the host drives ring_in of the
+first instance, ring_out of the first feeds ring_in of the second, and
+ring_out of the second returns to the host. Both instances take the same
+ring_clk and may share ring_rst_n. Each node forwards every byte after
+exactly 8 ring_clk cycles, so every byte returns to the host 16 cycles after
+it left. The host addresses a node by position, with hop count 0 for the
+first instance after it and 1 for the second. The ring ports are registered
+at both ends, so the link between the instances is one flip-flop to
+flip-flop path on ring_clk.
+
+Scan
+----
+
+Scan is full scan in 17 chains, stitched by location. Chains 0 to 15 run on
+clk and chain 16 on ring_clk, each from scan_in[n] to scan_out[n]. The
+chains shift at 10 ns with scan_en = 1 and scan_mode = 1. scan_en opens
+every clock gate. The four flip-flops with an asynchronous clear, the first
+two stages of each reset synchronizer, stay outside the chains. Every scan
+flip-flop has only an inverting output, so a chain of odd length inverts its
+data from end to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flip-flops each
+     - end to end
+   * - 0 to 2, 4 to 10, 12 to 14
+     - clk
+     - 597
+     - inverting
+   * - 3, 11, 15
+     - clk
+     - 598
+     - not inverting
+   * - 16
+     - ring_clk
+     - 145
+     - inverting
+
+The lengths come from the netlist of run NN, 9,700 scan flip-flops in all.
+
+Budgets
+-------
+
+A budget is the share of its clock's period that the top may use outside the
+block: the largest input delay before an input, or output delay after an
+output. It counts from the mean clock arrival at the block's registers,
+which the written constraints name as a reference register clock pin. The
+smallest delays are 0, so an input must hold until that arrival. The block's
+own sign-off assumes a BUFx2_ASAP7_75t_R driving every input and 4 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 14 14
+
+   * - interface
+     - ports
+     - base (func)
+     - revision B (func_eco)
+     - shift, shift_eco
+   * - attribute input
+     - attr_valid, attr_data, attr_last in, attr_ready out, on clk
+     - 40%
+     - 50%
+     - 40%
+   * - state load
+     - ld_valid, ld_addr, ld_data, ld_last in, ld_ready out, on clk
+     - 40%
+     - 40%
+     - 40%
+   * - export
+     - exp_ready in, exp_valid, exp_data, exp_last out, on clk
+     - 45%
+     - 55%
+     - 40%
+   * - register ring
+     - ring_in*, ring_out*, on ring_clk
+     - 40%
+     - 40%
+     - 40%
+   * - scan
+     - scan_en, scan_mode, scan_in and scan_out on their chain's clock
+     - 40%
+     - 40%
+     - 40%
+
+Every port but exp_ready meets a flip-flop at the edge. exp_ready drives the
+enables of the export port's output and skid registers (about 260
+flip-flops) directly.
+
+Timing views
+------------
+
+The top times the block with its Liberty views, one file per corner, each
+written from the revision's routed database and SPEF with that corner alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - view
+     - corner
+     - use
+   * - ``ginan_vs_SS.lib``
+     - SS, 0.63 V, 100 C
+     - setup
+   * - ``ginan_vs_FF.lib``
+     - FF, 0.77 V, 0 C
+     - hold
+   * - ``ginan_vs_TT.lib``
+     - TT, 0.70 V, 25 C
+     - typical timing
+
+The views model mode func (func_eco for revision B), with scan_en and
+scan_mode held at 0, and are written without the ports' driving cell, so
+that the top's own drivers are not counted twice. Shift mode has no view. At
+the top it is held to the shift budgets above, against the shift constraints
+of the revision. For flat timing, the revision's netlist, SPEF and
+constraints of both modes go together.
+
+Estimates
+---------
+
+The macros have typical-only views, which the block derates by 10% at every
+corner, and stated power. These figures rest on them and are estimates:
+
+- the block's internal setup and hold at the macros, and so the minimum
+  clk period that the timing views state,
+- the early clock branch of the macros and the hold margin at their
+  inputs,
+- the power at the workload and the static drop in the block.
+
+The port arcs of the timing views run through standard cells alone, since
+every port is registered at the edge, so they do not rest on the macros.
+
+View sets
+---------
+
+``make handoff`` writes one folder of views for each revision, and ``make
+handoff-check`` reads each folder back. A revision's views are one set and
+must not be mixed with the other's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - revision
+     - folder
+     - for a top
+   * - base
+     - ``build/ginan_vs/handoff/base``, constraints ``ginan_vs_func.sdc``
+       and ``ginan_vs_shift.sdc``
+     - with the primitive assembler east of the south leg
+   * - B
+     - ``build/ginan_vs/handoff/revision_b``, constraints
+       ``ginan_vs_func_eco.sdc`` and ``ginan_vs_shift_eco.sdc``
+     - with the primitive assembler north of the west leg
+
+Each folder holds the GDS, the abstract LEF, the three Liberty views, the
+netlist, the SPEF and the constraints of both modes. Revision B keeps the
+base's clock trees, macros, scan chains and every pin but the export pins,
+so everything in these notes but the export pins and budgets holds for both.
+
+The read-back requires that no shape of the GDS and no pin or obstruction of
+the abstract reaches into the notch. It reads the abstract and every
+corner's Liberty view into the router and requires the same 463 signal pins
+with the same directions in each. It requires parasitics in the SPEF for
+every net of the netlist with two or more terminals, and no parasitics for a
+net that the netlist lacks. It reads each mode's constraints into the timer
+with the netlist and SPEF, and fails on any warning while the constraints
+are read. On the base (run NN) it passed, with 37 single-terminal nets
+without parasitics (unused outputs), and the timer gave a worst setup slack
+of +26.0 ps at SS and a worst hold slack of +13.5 ps at FF in mode func.
+Revision B's views have not been built or read back.
