@@ -13,7 +13,7 @@ rm -f "$folder"/in/* "$folder"/report.json "$folder"/eqcheck.log
 
 # REFERENCE
 # scan_out is tied low in the RTL and driven by the chains in the layout, so it leaves both sides.
-gatesyn ref --top "$DESIGN" $(printf -- '--lib %s ' $libs) --remove-port scan_out \
+gatesyn ref --top "$DESIGN" $(printf -- '--lib %s ' $libs) --names slang --remove-port scan_out \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" $RTL_FILES
 
 # NETLIST

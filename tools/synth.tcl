@@ -15,7 +15,9 @@ read_lef $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(MACRO_LEF)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are named as slang names them (delay-line stages, buffer entries), because the
+# sign-off RTL reader is slang and pairs registers by name.
+read_rtl -top $top -arrays bits {*}$::env(RTL_FILES)
 
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
