@@ -39,16 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
-# REGISTERS THAT SYNTHESIS RENAMES
-# Synthesis names the registers of two-dimensional arrays (the delay lines' stages, the export buffer's entries)
-# otherwise than the RTL reader does, so the register-by-register comparison pairs them with nothing and finds their
-# loads different. The equivalence checker proves the final netlist equal to the RTL with these modules in
-# (make equiv), and the gate-level runs of the testbench pass on it.
-[[retimed]]
-registers = ["u_export_unit.*", "u_export_port.*", "u_ring_node.*", "lane_gen[0].u_lane.u_collector.*",
-             "lane_gen[1].u_lane.u_collector.*", "lane_gen[0].u_lane.export_read_q", "lane_gen[1].u_lane.export_read_q"]
-reason = "two-dimensional register arrays are named otherwise by synthesis; proved equal by the equivalence checker"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -58,7 +48,7 @@ reason = "each reset passes its own two-flop synchronizer with asynchronous clea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge_q", "u_core_reset.reset_stage[1]"]
+from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge", "u_core_reset.reset_stage[1]"]
 reason = "the ring handshake's request and acknowledge levels and the core reset each enter a two-flop synchronizer"
 
 [[crossing]]
@@ -68,5 +58,5 @@ reason = "held from before the request rises until the acknowledge; the core act
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_registers.read_data_q"]
+from = ["u_ring_node.u_registers.read_data"]
 reason = "held from the acknowledge until the request falls; the node captures it on the synchronized acknowledge"

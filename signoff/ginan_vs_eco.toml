@@ -61,7 +61,7 @@ reason = "each reset passes its own two-flop synchronizer with asynchronous clea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge_q", "u_core_reset.reset_stage[1]"]
+from = ["u_ring_node.request_q", "u_ring_node.u_registers.acknowledge", "u_core_reset.reset_stage[1]"]
 reason = "the ring handshake's request and acknowledge levels and the core reset each enter a two-flop synchronizer"
 
 [[crossing]]
@@ -71,7 +71,7 @@ reason = "held from before the request rises until the acknowledge; the core act
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_registers.read_data_q"]
+from = ["u_ring_node.u_registers.read_data"]
 reason = "held from the acknowledge until the request falls; the node captures it on the synchronized acknowledge"
 
 # POWER
