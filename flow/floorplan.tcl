@@ -210,34 +210,32 @@ place_pin -pin_name rst_n -layer M5 -location [list [expr {$centroid_x + 2.0}] 0
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
-# Rails on M1 and M2, straps on M5 and M6 to carry them up, and a mesh on M8 and M9 that forms the supply pins.
-# M6 and M8 both run east-west, so the M5 straps carry the stacks to M8, and M7 keeps only their via landings.
+# Rails on M1 and M2, straps on M5, and a mesh on M8 and M9 whose M9 straps are the supply pins. Each M5 strap
+# rises to every M8 strap it crosses, so no current runs farther than half an M8 pitch on M5. doc/plan.rst derives
+# the pitches and widths from the current budget.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.096 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Wider cut pitches than the via rules give, because the default arrays break the V6 to V8 spacing rules.
-# The stack from M5 to M8 is limited to eight rows of cuts (600 nm). Across the whole M8 strap it left M6 pads 1.5 um
-# tall, where M6 runs east-west and allows 640 nm, and one row of V7 more than of V6, whose end cuts then lacked the
-# 11 nm of M7 enclosure.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+
+# The stacks from M5 to M8 keep two rows of cuts, so that their M6 pads are 132 nm tall and block two east-west
+# tracks. Wider cut pitches than the via rules give, because the default arrays break the V6 to V8 spacing rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The macros' supply pins are horizontal M4 bars, crossed here by M5 straps that meet the core's M6.
+# The macros' supply pins are horizontal M4 bars, crossed here by M5 straps that rise straight to the M8 mesh.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo 1.08 -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 pdngen
 
 # OUTPUT
