@@ -683,20 +683,114 @@ on M6 and M7 for the 132 export nets of revision B.
 Power plan
 ----------
 
-The grid has the platform's followpin rails on M1 and M2, straps on M5 and
-M6, and a mesh on M8 and M9 that forms the block's supply pins. The block
-is fed at its M9 straps, where the GPU's grid lands. The macros' supply pins
-are on M4, so each macro gets a macro grid of M5 straps joined to the
-mesh. The notch gets none of it.
+The grid has the platform's followpin rails on M1 and M2, straps on M5, and
+a mesh on M8 and M9 whose M9 straps are the block's supply pins. The block
+is fed at its M9 straps, where the GPU's grid lands. Every M5 strap rises to
+each M8 strap that it crosses through a stack of V5, V6 and V7 arrays, so
+M6 and M7 carry only the stacks' small landing pads and stay free for
+signals. The macros' supply pins are horizontal M4 bars, so each macro gets
+a macro grid of M5 straps that cross every bar and rise to the M8 mesh in
+the same way. The notch gets none of it.
+
+Current budget
+~~~~~~~~~~~~~~
 
 Sign-off counts each macro's Liberty power (1.345 pJ on each clock edge of
 each clock pin, about 2.8 mW a pin at 1.05 GHz if it toggled every cycle)
 and adds the stated 4 mW for each 256x128 and 2.5 mW for each 128x64, all
 estimates. Ungated, the macros would then draw about 290 mW (design-review
 finding 5). Each macro's clock pins are gated, so a pin sees an edge only
-in a cycle that reads or writes it. The mesh, via stacks and macro grid are
-sized from the current that sign-off counts at the workload, against a drop
-of 3% per rail.
+in a cycle that reads or writes it. At the workload, sign-off's power run
+on the first routed layout (run ir0 in runs/07_power_grid.rst) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - load
+     - power
+     - current per rail
+     - density
+   * - each 256x128 RAM (1,404 um2)
+     - 4.1 to 4.9 mW
+     - up to 7 mA
+     - 5 uA/um2
+   * - each 128x64 register file (281 um2)
+     - 3.3 to 4.8 mW
+     - up to 6.9 mA
+     - 24 uA/um2
+   * - standard cells (about 24,000 um2 of rows)
+     - 37.9 mW
+     - 54 mA
+     - 2.3 uA/um2 on average
+   * - block
+     - 178.4 mW
+     - 255 mA
+     -
+
+The register files dominate. Each column of two files draws up to 14 mA
+from 8.4 um by 67 um, ten times the logic's density.
+
+Drop per part of the path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 3% of 0.7 V, 21 mV on each rail. We size the grid for about
+half of that, so that the GPU's grid keeps the rest. Sheet resistance is
+about 0.46 ohm per square on M5 and 0.35 on M8 and M9, and a cut costs
+11.8 ohm on V5, 8.2 on V6 and V7 and 6.3 on V8. M9 is the source, so the
+path starts on M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - part
+     - choice
+     - resistance
+     - drop
+   * - M8 to the nearest M9 strap
+     - 1.6 um straps at 5.4 um a rail pair, M9 at 10.8 um, so no more than
+       5.4 um of M8 (3.4 squares)
+     - 1.2 ohm at most
+     - 0.5 mV
+   * - V8
+     - 14 by 14 cuts at each crossing
+     - under 0.1 ohm
+     - 0.1 mV
+   * - stack from M5 to M8
+     - two rows of cuts, 6 on a 0.216 um strap and 8 on a 0.312 um strap
+       at each level
+     - 4.7 and 3.5 ohm
+     - 1.3 mV over a register file, with 24 stacks a rail sharing its 6.9 mA
+   * - M5 over a macro
+     - 0.216 um straps at 2.16 um a pair, 4 a rail on a register file, each
+       no more than 2.7 um from a stack
+     - 2.1 ohm/um
+     - 0.8 mV
+   * - M5 over logic
+     - 0.312 um straps at 5.4 um a pair
+     - 1.5 ohm/um
+     - 0.2 mV
+   * - rails to M5
+     - M1 and M2 followpins, 2.7 um at most to a strap, one cut a level
+       from M2 to M5
+     - 46 ohm a stack
+     - 0.3 mV; 1 to 2 mV beside a macro's halo, where the straps stop
+
+The stacks keep two rows of cuts, so that their M6 pads are 132 nm tall and
+take two of the 25 east-west tracks under an M8 strap. With eight rows the
+pads took ten, and global routing over lane 1's columns, where M6 is the
+only east-west layer above the register files, overflowed by 1,021 tracks
+against 218 with two rows (run 07). Doubling the M5 straps in the logic to
+a 5.4 um pitch cut the flow's own analysis, at its default activity, from
+2.0% to 0.8%. Sign-off then measured 0.81% on VDD and 1.03% on VSS (run
+grid1).
+
+The first grid (straps on M5 and M6 at 10.8 um, M8 at 21.6 um, and macro
+straps that reached the mesh only through the core's M6) dropped 21.5% on
+VDD at sign-off, worst over lane 0's register files, with every supply pin
+joined. The floorplan check in CI traces both nets from their M9 pins and
+fails on any supply shape or macro or cell supply pin without a path.
 
 Clock tree
 ----------

@@ -72,3 +72,21 @@ the first column.
      - 0
      - 0
      - 24,423
+   * - 07_power_grid (ir0)
+     - 60600af
+     - GDS, power and IR only
+     - 
+     - 
+     - 
+     - 0
+     - 0 router
+     - 24,423
+   * - 07_power_grid (grid1)
+     - b33ea1f grid, 60600af synthesis
+     - GDS, six checks
+     - +42.7
+     - 0
+     - +11.1
+     - 0
+     - 0 router
+     - 24,450
