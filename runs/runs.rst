@@ -90,3 +90,12 @@ the first column.
      - 0
      - 0 router
      - 24,450
+   * - 08_closure_signoff (full3)
+     - db4b75a
+     - GDS, whole sign-off
+     - +45.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 24,291

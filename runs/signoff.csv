@@ -1,0 +1,18 @@
+name,figure,value
+ginan_vs,bench_cycles,1277
+ginan_vs,bench_steady_from_ns,351.8
+ginan_vs,bench_steady_to_ns,1112.4
+ginan_vs,bench_vertex_cycles_per_bundle,1
+ginan_vs,cell_area_um2,9478.66
+ginan_vs,core_area_um2,48708.9
+ginan_vs,die_area_um2,49726
+ginan_vs,excepted_endpoints,132
+ginan_vs,exceptions,20
+ginan_vs,hold_slack_ns,0.009275
+ginan_vs,max_delays_ns,10.952
+ginan_vs,period_ns,0.952
+ginan_vs,power_mw,177.666
+ginan_vs,setup_slack_ns,0.04523
+ginan_vs,synth_cells,56913
+ginan_vs,timed_endpoints,49048
+ginan_vs,wire_length_um,741815
