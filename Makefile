@@ -215,6 +215,26 @@ check-cases:
 	! DEF_IN=tests/cases/floorplan_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_cases.log 2>&1
 	@grep FAIL $(REPORTS)/check_cases.log
 
+# CLOCK TREE FIGURES
+# Arrival, insertion delay and skew of both clocks on the routed layout, each corner timed in a session of its own.
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+.PHONY: clock-report clock-report-SS clock-report-FF clock-report-cases
+clock-report: clock-report-SS clock-report-FF
+
+clock-report-SS clock-report-FF: clock-report-%: $(CLOCK_DEF) $(CLOCK_SPEF)
+	@mkdir -p $(REPORTS)
+	DEF_IN=$(CLOCK_DEF) SPEF_IN=$(CLOCK_SPEF) CLOCK_CORNER=$* $(CHECK_CMD) scripts/clock_report.tcl \
+	  > $(REPORTS)/clock_$*.log 2>&1 || { grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log; tail -3 $(REPORTS)/clock_$*.log; exit 1; }
+	@grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log
+
+# The report must reject a layout whose clock net is cut from its port.
+clock-report-cases:
+	@mkdir -p $(REPORTS)
+	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
+	  $(CHECK_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
+	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
+
 clean:
 	rm -rf $(RESULTS)
 include tests/tests.mk
