@@ -4,6 +4,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# SELECTION
+# Bench names given as arguments (reset_xprop_tb, model) run only those.
+SELECTED=" $* "
+wanted() {
+  [ "$SELECTED" = "  " ] || [[ "$SELECTED" == *" $1 "* ]]
+}
+
 OUT=build/unit
 THREADS=${THREADS:-4}
 mkdir -p "$OUT"
@@ -30,6 +37,7 @@ record() {
 verilated() {
   local top=$1
   shift
+  wanted "$top" || return 0
   local dir="$OUT/$top"
   mkdir -p "$dir"
   if ! verilator --binary --timing -j "$THREADS" -Wno-fatal --assert --top-module "$top" \
@@ -53,7 +61,7 @@ fi
 
 # FOUR-STATE RESET BENCH
 # Seed 6 holds rst_n low for the specified minimum of two cycles.
-if [ -f tests/unit/reset_xprop_tb.sv ]; then
+if wanted reset_xprop_tb && [ -f tests/unit/reset_xprop_tb.sv ]; then
   mkdir -p "$OUT/reset_xprop_tb"
   printf '%s\n' $RTL $MODELS tests/unit/reset_xprop_tb.sv > "$OUT/reset_xprop_tb/files.f"
   for seed in 1 6; do
@@ -69,13 +77,20 @@ if [ -f tests/unit/reset_xprop_tb.sv ]; then
 fi
 
 # MODEL
-if python3 tests/unit/test_model.py > "$OUT/model.log" 2>&1; then
-  echo "pass  model self-checks"
-  passed=$((passed + 1))
-else
-  echo "FAIL  model self-checks (see $OUT/model.log)"
-  failed=$((failed + 1))
-  failures="$failures model"
+if wanted model; then
+  if python3 tests/unit/test_model.py > "$OUT/model.log" 2>&1; then
+    echo "pass  model self-checks"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  model self-checks (see $OUT/model.log)"
+    failed=$((failed + 1))
+    failures="$failures model"
+  fi
+fi
+
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL  no bench matched:$SELECTED"
+  failed=1
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,8 +1,12 @@
 # TESTS
-.PHONY: unit cases bench bench-sim mutants
+.PHONY: unit reset-xprop cases bench bench-sim mutants
 
 unit:
 	THREADS=$(THREADS) tests/run_unit.sh
+
+# The four-state reset bench alone: no control output may be unknown once reset is released.
+reset-xprop:
+	tests/run_unit.sh reset_xprop_tb
 
 cases:
 	python3 model/make_cases.py
