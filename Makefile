@@ -235,6 +235,14 @@ clock-report-cases:
 	  $(CHECK_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
 	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
 
+# SIGN-OFF
+# Builds both revisions to GDS, runs the project's own checks on them, then each whole sign-off run, one after the
+# other. One line an item, and a pass/fail count at the end.
+SIGNOFF_JOBS ?= 5
+.PHONY: signoff
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+
 clean:
 	rm -rf $(RESULTS)
 include tests/tests.mk

@@ -27,18 +27,21 @@ check-all:
 
 # SCAN AND CELL FIGURES
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_LOG ?= $(REPORTS)/scan_shift.log
 FIGURES_DEF ?= $(RESULTS)/3_place.def
+FIGURES_OPTIONS ?=
 .PHONY: scan-shift scan-shift-self-test cell-figures cell-figures-cases
 
 scan-shift: $(SCAN_NETLIST)
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) > $(REPORTS)/scan_shift.log 2>&1 || { cat $(REPORTS)/scan_shift.log; exit 1; }
-	@tail -1 $(REPORTS)/scan_shift.log
+	@mkdir -p $(dir $(SCAN_LOG))
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) > $(SCAN_LOG) 2>&1 || { cat $(SCAN_LOG); exit 1; }
+	@tail -1 $(SCAN_LOG)
 
 scan-shift-self-test: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --self-test
 
 cell-figures: $(FIGURES_DEF)
-	python3 scripts/cell_figures.py $(FIGURES_DEF)
+	python3 scripts/cell_figures.py $(FIGURES_DEF) $(FIGURES_OPTIONS)
 
 # The figure script must reject a layout that breaks its bounds.
 cell-figures-cases:

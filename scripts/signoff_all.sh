@@ -1,0 +1,72 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${SIGNOFF_JOBS:-5}
+LOG=build/signoff_all
+BASE=build/ginan_vs
+ECO=build/ginan_vs_eco
+mkdir -p "$LOG"
+passed=0
+failed=0
+broken=""
+
+# ITEMS
+# item NAME NEEDS FIGURES PATTERN COMMAND...: runs COMMAND and takes the key figure from the lines of FIGURES (a file,
+# or "-" for the command's own output) that match PATTERN. An item passes only if the command succeeds and the figure
+# is there, and a failed one without it shows the last line of its log. It is not run when the item named in NEEDS
+# has failed, since make would then try to build that item's layout again.
+item() {
+  local name=$1 needs=$2 figures=$3 pattern=$4
+  shift 4
+  local log="$LOG/$name.log" start=$SECONDS status figure elapsed took
+  if [ "$needs" != "-" ] && [[ " $broken " == *" $needs "* ]]; then
+    printf 'FAIL  %-16s not run, since %s failed\n' "$name" "$needs"
+    failed=$((failed + 1))
+    broken="$broken $name"
+    return
+  fi
+  "$@" > "$log" 2>&1
+  status=$?
+  [ "$figures" = "-" ] && figures=$log
+  figure=$(grep -E "$pattern" "$figures" 2>/dev/null | sed 's/^ok  *//' | tr -s ' ' | paste -sd ';' | sed 's/;/; /g' |
+    cut -c1-150)
+  elapsed=$((SECONDS - start))
+  took="$elapsed s"
+  [ "$elapsed" -lt 100 ] || took="$(((elapsed + 30) / 60)) min"
+  if [ "$status" -eq 0 ] && [ -n "$figure" ]; then
+    printf 'pass  %-16s %s (%s)\n' "$name" "$figure" "$took"
+    passed=$((passed + 1))
+  else
+    [ -n "$figure" ] || figure=$(grep -v '^\s*$' "$log" | tail -1 | tr -s ' ' | cut -c1-120)
+    printf 'FAIL  %-16s %s (%s, exit %d, see %s)\n' "$name" "$figure" "$took" "$status" "$log"
+    failed=$((failed + 1))
+    broken="$broken $name"
+  fi
+}
+
+# LAYOUTS
+item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
+item eco flow "$ECO/reports/eco.log" "^(revision adds|worst (setup|hold) slack)" make eco
+
+# PROJECT CHECKS
+item scan-shift flow - "^[0-9]+ passed, [0-9]+ failed" make scan-shift SCAN_NETLIST="$BASE/6_final.v"
+item scan-shift-eco eco - "^[0-9]+ passed, [0-9]+ failed" \
+  make scan-shift SCAN_NETLIST="$ECO/eco.v" SCAN_LOG="$ECO/reports/scan_shift.log"
+item reset-xprop - - "^[0-9]+ passed, [0-9]+ failed" make reset-xprop
+# The routed layout is held to 65% utilization only, as in the floorplan check.
+item cell-figures flow - "^(ok|FAIL) +(SLVT|utilization)" \
+  make cell-figures FIGURES_DEF="$BASE/6_final.def" FIGURES_OPTIONS="--utilization 0:0.65"
+item clock-SS flow - "^clock report SS" make clock-report-SS
+item clock-FF flow - "^clock report FF" make clock-report-FF
+item floorplan flow - "^(ok +utilization|floorplan check)" make check
+item floorplan-routed flow - "^(ok +utilization|floorplan check)" make check-routed
+item eco-report eco - "^(any |clock tree|ECO REPORT)" make eco-report
+
+# SIGN-OFF
+# Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
+item signoff flow - "^SIGNOFF PASS" signoff run signoff/ginan_vs.toml -j "$JOBS" --out build/signoff/full
+item signoff-eco eco - "^SIGNOFF PASS" signoff run signoff/ginan_vs_eco.toml -j "$JOBS" --out build/signoff/full_eco
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
