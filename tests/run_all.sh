@@ -4,39 +4,58 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+SIDE_THREADS=${SIDE_THREADS:-6}
+LANE_THREADS=$((SIDE_THREADS / 3 > 0 ? SIDE_THREADS / 3 : 1))
+RESULTS=build/ginan_vs
 LOG=build/check
 mkdir -p "$LOG"
-passed=0
-failed=0
+: > "$LOG/started"
+: > "$LOG/results"
 
+# STEP
+# Steps of the lanes finish in any order, so each prints its line and log tail in one write, and the count is kept
+# in a file.
 step() {
   local name=$1
   shift
-  local start=$SECONDS
+  local start=$SECONDS text
+  echo "$name" >> "$LOG/started"
   if "$@" > "$LOG/$name.log" 2>&1; then
-    echo "pass  $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    text="pass  $name ($((SECONDS - start)) s)"
   else
-    echo "FAIL  $name ($((SECONDS - start)) s, see $LOG/$name.log)"
-    tail -5 "$LOG/$name.log" | sed 's/^/      /'
-    failed=$((failed + 1))
+    text="FAIL  $name ($((SECONDS - start)) s, see $LOG/$name.log)"
+    text+=$'\n'$(tail -5 "$LOG/$name.log" | sed 's/^/      /')
   fi
+  echo "${text%%  *} $name" >> "$LOG/results"
+  printf '%s\n' "$text"
 }
 
 # FUNCTION
-step unit make unit THREADS="$THREADS"
-step bench make bench THREADS="$THREADS"
-step bench-sim make bench-sim
-step mutants make mutants THREADS="$THREADS"
-step coverage signoff run signoff/ginan_vs.toml --only coverage -j "$THREADS" --out build/signoff/coverage
+# The side threads go in thirds to two lanes of function-side steps and to the checks beside the flow.
+(
+  step mutants make mutants THREADS="$LANE_THREADS"
+) &
+lanes=$!
+(
+  step unit make unit THREADS="$LANE_THREADS"
+  step bench make bench THREADS="$LANE_THREADS"
+  step bench-sim make bench-sim
+  step coverage signoff run signoff/ginan_vs.toml --only coverage -j "$LANE_THREADS" --out build/signoff/coverage
+) &
+lanes="$lanes $!"
 
 # FLOW AT FULL SIZE
+# The checks beside the flow take their layout as it is (make -o), so that no two makes rehash the stage stamps at
+# once, and so that their own thread count, which is part of the stamps, rebuilds no stage.
 step synth make synth THREADS="$THREADS"
 step floorplan make floorplan THREADS="$THREADS"
 step place make place THREADS="$THREADS"
-step early make early THREADS="$THREADS"
-step floorplan-check make check
-step floorplan-check-rejects make check-cases
+(
+  step early make -o $RESULTS/3_place.def early THREADS="$LANE_THREADS"
+  step floorplan-check make -o $RESULTS/3_place.odb check
+  step floorplan-check-rejects make check-cases
+) &
+lanes="$lanes $!"
 step cts make cts THREADS="$THREADS"
 step route make route THREADS="$THREADS"
 step final make final THREADS="$THREADS"
@@ -44,14 +63,29 @@ step final make final THREADS="$THREADS"
 # ROUTED DESIGN
 # The sign-off command judges the routed layout: an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro, an unconnected supply, an unrouted net, a router violation or a negative slack fails this step
-# unless signoff/pending lists it.
+# unless signoff/pending lists it. The project's own checks of the routed design run beside it.
+(
+  step equiv make -o $RESULTS/6_final.v equiv THREADS="$LANE_THREADS" EQUIV_NETLIST=$RESULTS/6_final.v
+  step scan-shift make -o $RESULTS/6_final.v scan-shift SCAN_NETLIST=$RESULTS/6_final.v
+  step scan-shift-rejects make -o $RESULTS/3_place.v scan-shift-self-test
+  step cell-figures make -o $RESULTS/3_place.def cell-figures
+  step cell-figures-rejects make cell-figures-cases
+) &
+lanes="$lanes $!"
 step layout-signoff signoff run signoff/ginan_vs.toml -j "$THREADS" --out build/signoff/ci_layout \
   --only placement,macros,grid,routing,parasitics,constrained,sdc,exceptions,slack
-step equiv make equiv THREADS="$THREADS" EQUIV_NETLIST=build/ginan_vs/6_final.v
-step scan-shift make scan-shift SCAN_NETLIST=build/ginan_vs/6_final.v
-step scan-shift-rejects make scan-shift-self-test
-step cell-figures make cell-figures
-step cell-figures-rejects make cell-figures-cases
 
+# COUNT
+# A step that started and left no result, as when its lane was killed, counts as failed.
+# shellcheck disable=SC2086
+wait $lanes
+while read -r name; do
+  if ! grep -q " $name\$" "$LOG/results"; then
+    echo "FAIL  $name (no result)"
+    echo "FAIL $name" >> "$LOG/results"
+  fi
+done < "$LOG/started"
+passed=$(grep -c "^pass" "$LOG/results")
+failed=$(grep -c "^FAIL" "$LOG/results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
