@@ -112,6 +112,26 @@ $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb ;
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/6_final.def -rd gds=$@ > $(REPORTS)/6_gds.log 2>&1 || { tail -20 $(REPORTS)/6_gds.log; exit 1; }
 
+# REPAIR AFTER ROUTING
+# The fix stage repairs what sign-off's extraction of the final layout still finds over a limit or short of slack,
+# and routes the changed nets again. It writes a layout of its own beside the final one.
+FIX_RC := build/signoff/fix_rc
+.PHONY: fix
+fix: $(RESULTS)/7_fix.gds
+
+$(FIX_RC)/parasitics/SS.spef: $(RESULTS)/6_final.def
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(FIX_RC) -j $(THREADS) > $(REPORTS)/fix_rc.log 2>&1 || { tail -20 $(REPORTS)/fix_rc.log; exit 1; }
+
+$(RESULTS)/7_fix.odb: $(RESULTS)/6_final.odb $(FIX_RC)/parasitics/SS.spef flow/fix.tcl flow/setup.tcl $(SDC_FILE)
+	DB_IN=$< FIX_STAGE=7_fix FIX_SPEF_SLOW=$(FIX_RC)/parasitics/SS.spef FIX_SPEF_FAST=$(FIX_RC)/parasitics/FF.spef \
+	  $(PNR_CMD) flow/fix.tcl > $(REPORTS)/7_fix.log 2>&1 || { tail -20 $(REPORTS)/7_fix.log; exit 1; }
+	@grep -E "^(before|after|fix changes|rerouting|router violations)" $(REPORTS)/7_fix.log
+
+$(RESULTS)/7_fix.def $(RESULTS)/7_fix.v: $(RESULTS)/7_fix.odb ;
+
+$(RESULTS)/7_fix.gds: $(RESULTS)/7_fix.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/7_fix.def -rd gds=$@ > $(REPORTS)/7_gds.log 2>&1 || { tail -20 $(REPORTS)/7_gds.log; exit 1; }
+
 # HAND-OFF VIEWS
 # The layout, netlist and extraction are the final stage's. Abstract, constraints and timing views are written from
 # the final database, the timing views one corner a session.
