@@ -170,12 +170,20 @@ ECO_REPORTS := $(ECO_RESULTS)/reports
 .PHONY: eco eco-report eco-report-cases eco-equiv
 eco: $(ECO_RESULTS)/eco.gds
 
-$(ECO_RESULTS)/eco.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
+$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
 	@mkdir -p $(ECO_REPORTS)
 	DB_IN=$< SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
 
+# The new wires crowd their neighbours, so the routed revision goes through the fix stage on its own extraction.
+$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl constraints/func_eco.sdc
+	DB_IN=$< FIX_STAGE=eco SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  FIX_SPEF_SLOW=$(ECO_RESULTS)/eco_route.spef FIX_SPEF_FAST=$(ECO_RESULTS)/eco_route.spef \
+	  $(PNR_CMD) flow/fix.tcl > $(ECO_REPORTS)/eco_fix.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_fix.log; exit 1; }
+	@grep -E "^(before|after|fix changes|rerouting|router violations)" $(ECO_REPORTS)/eco_fix.log
+
+$(ECO_RESULTS)/eco_route.def $(ECO_RESULTS)/eco_route.v $(ECO_RESULTS)/eco_route.spef: $(ECO_RESULTS)/eco_route.odb ;
 $(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v: $(ECO_RESULTS)/eco.odb ;
 
 $(ECO_RESULTS)/eco.gds: $(ECO_RESULTS)/eco.odb scripts/merge_gds.py

@@ -185,7 +185,7 @@ proc add_repeaters {load points distances name} {
   foreach distance $distances {
     set location [point_along $points $distance]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -load_pins [list $load] -location $location \
-                                     -buffer_name eco_$name -net_name eco_$name]]
+                                     -buffer_name eco_$name -net_name eco_${name}_net]]
     set load [$inst getName]/A
     lappend added $inst
   }
@@ -237,7 +237,7 @@ foreach iterm $loads {
 }
 set points [route_points $east_x $east_y [dict get $pin_x exp_ready] $row_y]
 set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [[$output getNet] getName] \
-                                 -location [list $east_x $east_y] -buffer_name eco_ready -net_name eco_ready]]
+                                 -location [list $east_x $east_y] -buffer_name eco_ready -net_name eco_ready_net]]
 lappend added $last
 lappend added {*}[add_repeaters [$last getName]/A $points [step_distances [route_length $points]] ready]
 puts "revision adds [llength $added] repeaters and moves [llength $moved] port buffers"
@@ -318,27 +318,25 @@ foreach name [dict keys $touched] {
 puts "rerouting [dict size $touched] nets"
 
 proc violations {} {
-  set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
   set count [regexp -all {violation type} [read $file]]
   close $file
   return $count
 }
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[violations] > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "router violations: [violations]"
 
 # OUTPUT
-write_db $results/eco.odb
-write_def $results/eco.def
-write_verilog -remove_cells $::physical_cells $results/eco.v
+write_stage eco_route
 
 # TIMING
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco.spef
+write_spef $results/eco_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/eco.spef
+  read_spef -corner $corner $results/eco_route.spef
 }
 report_tns -max
 report_tns -min
@@ -348,8 +346,8 @@ foreach {corner delay} {slow max fast min} {
           [get_property $path slack]]
 }
 set outputs [get_ports {exp_valid exp_last exp_data[*]}]
-report_checks -path_delay max -corner slow -to $outputs -fields {slew cap fanout} > $reports/eco_export.txt
-report_checks -path_delay max -corner slow -from [get_ports exp_ready] -fields {slew cap} > $reports/eco_ready.txt
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_ends.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_hold_ends.txt
-report_check_types -max_transition -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_checks -path_delay max -corner slow -to $outputs -fields {slew cap fanout} > $reports/eco_route_export.txt
+report_checks -path_delay max -corner slow -from [get_ports exp_ready] -fields {slew cap} > $reports/eco_route_ready.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_route_ends.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_route_hold_ends.txt
+report_check_types -max_transition -max_capacitance -max_fanout -violators > $reports/eco_route_electrical.txt
