@@ -42,6 +42,15 @@ repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# That reroute can lead a net round crowded gcells after repair has seen it, where the margin does not cover the
+# detour (one such net went from 215 to 322 ps of slew by the final extraction). Slew and load are therefore repaired
+# once more on the final routes, which changes only the nets that it buffers.
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
