@@ -72,3 +72,21 @@ the first column.
      - 0
      - 0
      - 24,423
+   * - 07_fix_stage_and_revision_b (routing)
+     - ffa4a77
+     - routing, electrical and slack
+     - +39.7
+     - 0
+     - +13.0
+     - 
+     - 0 router
+     - 
+   * - 07_fix_stage_and_revision_b (revision B, func_eco)
+     - e6b53a9
+     - ECO, timing and logic
+     - +27.3
+     - 0
+     - +12.3
+     - 
+     - 0 router
+     - 
