@@ -112,6 +112,26 @@ $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb ;
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/6_final.def -rd gds=$@ > $(REPORTS)/6_gds.log 2>&1 || { tail -20 $(REPORTS)/6_gds.log; exit 1; }
 
+# REPAIR AFTER ROUTING
+# The fix stage repairs what sign-off's extraction of the final layout still finds over a limit or short of slack,
+# and routes the changed nets again. It writes a layout of its own beside the final one.
+FIX_RC := build/signoff/fix_rc
+.PHONY: fix
+fix: $(RESULTS)/7_fix.gds
+
+$(FIX_RC)/parasitics/SS.spef: $(RESULTS)/6_final.def
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(FIX_RC) -j $(THREADS) > $(REPORTS)/fix_rc.log 2>&1 || { tail -20 $(REPORTS)/fix_rc.log; exit 1; }
+
+$(RESULTS)/7_fix.odb: $(RESULTS)/6_final.odb $(FIX_RC)/parasitics/SS.spef flow/fix.tcl flow/setup.tcl $(SDC_FILE)
+	DB_IN=$< FIX_STAGE=7_fix FIX_SPEF_SLOW=$(FIX_RC)/parasitics/SS.spef FIX_SPEF_FAST=$(FIX_RC)/parasitics/FF.spef \
+	  $(PNR_CMD) flow/fix.tcl > $(REPORTS)/7_fix.log 2>&1 || { tail -20 $(REPORTS)/7_fix.log; exit 1; }
+	@grep -E "^(before|after|fix changes|rerouting|router violations)" $(REPORTS)/7_fix.log
+
+$(RESULTS)/7_fix.def $(RESULTS)/7_fix.v: $(RESULTS)/7_fix.odb ;
+
+$(RESULTS)/7_fix.gds: $(RESULTS)/7_fix.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS)/7_fix.def -rd gds=$@ > $(REPORTS)/7_gds.log 2>&1 || { tail -20 $(REPORTS)/7_gds.log; exit 1; }
+
 # REVISION B
 # The ECO runs on the routed base with the revision's constraints, so its results sit in a folder of their own.
 ECO_RESULTS := build/$(DESIGN)_eco
@@ -119,12 +139,20 @@ ECO_REPORTS := $(ECO_RESULTS)/reports
 .PHONY: eco eco-report eco-report-cases eco-equiv
 eco: $(ECO_RESULTS)/eco.gds
 
-$(ECO_RESULTS)/eco.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
+$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
 	@mkdir -p $(ECO_REPORTS)
 	DB_IN=$< SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
 
+# The new wires crowd their neighbours, so the routed revision goes through the fix stage on its own extraction.
+$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl constraints/func_eco.sdc
+	DB_IN=$< FIX_STAGE=eco SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  FIX_SPEF_SLOW=$(ECO_RESULTS)/eco_route.spef FIX_SPEF_FAST=$(ECO_RESULTS)/eco_route.spef \
+	  $(PNR_CMD) flow/fix.tcl > $(ECO_REPORTS)/eco_fix.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_fix.log; exit 1; }
+	@grep -E "^(before|after|fix changes|rerouting|router violations)" $(ECO_REPORTS)/eco_fix.log
+
+$(ECO_RESULTS)/eco_route.def $(ECO_RESULTS)/eco_route.v $(ECO_RESULTS)/eco_route.spef: $(ECO_RESULTS)/eco_route.odb ;
 $(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v $(ECO_RESULTS)/eco.spef: $(ECO_RESULTS)/eco.odb ;
 
 $(ECO_RESULTS)/eco.gds: $(ECO_RESULTS)/eco.odb scripts/merge_gds.py
