@@ -30,7 +30,7 @@ Pins
 
 Signal pins sit on the die edge, on M4 or M6 on the west and east edges and
 on M5 or M7 on the south and north edges. The table gives the base's pins
-with the spans of run NN, in coordinates from the die's south-west corner.
+with the spans of run 10, in coordinates from the die's south-west corner.
 The floorplan script places clk and rst_n at fixed points.
 
 .. list-table::
@@ -44,15 +44,15 @@ The floorplan script places clk and rst_n at fixed points.
    * - ``attr_*`` (131)
      - west
      - M4, M6
-     - y = 36.4 to 69.6
+     - y = 33.7 to 67.5
    * - ``ld_*`` (141)
      - west
      - M4, M6
-     - y = 80.8 to 92.0
+     - y = 80.8 to 88.5
    * - ``exp_*`` (131)
      - east, south leg
      - M6
-     - y = 14.7 to 31.3, in bus order
+     - y = 15.2 to 31.8, in bus order
    * - ``ring_*`` (22)
      - south
      - M5, M7
@@ -60,7 +60,7 @@ The floorplan script places clk and rst_n at fixed points.
    * - ``scan_*`` (36)
      - south
      - M5, M7
-     - x = 50.7 to 51.2 and 118.4 to 120.0, scan_mode at 79.9
+     - x = 50.8 to 51.4 and 118.4 to 120.0, scan_mode at 67.9
    * - ``clk``
      - south
      - M5
@@ -84,7 +84,8 @@ bit nearest the notch. Every other pin stays where the base has it.
 
 This order puts exp_ready beside the corridor that carries the export nets
 from the export port, and exp_ready has the least slack of the revision
-because it drives the port's register enables without a register of its own.
+(+41.1 ps at SS in run 10) because it drives the port's register enables
+without a register of its own.
 The opposite order, with exp_data[0] westmost, put exp_ready about 400 um of
 route from the export registers and missed setup by 50.7 ps in the trial. If
 the top needs that order, the export port must move toward the corridor's
@@ -94,8 +95,8 @@ exp_ready must drive the enables directly.
 Power
 -----
 
-The supply pins are the block's own mesh, VDD and VSS straps on M8 and M9 (7
-VDD and 8 VSS shapes on M8, 15 of each on M9 in run NN). The top's grid
+The supply pins are the block's own mesh, VDD and VSS straps on M8 and M9 (29
+shapes of each on M8 and 29 of each on M9 in run 10). The top's grid
 lands on the M9 straps and adds no strap of its own across the L. The notch
 has no supply shape of the block.
 
@@ -111,11 +112,11 @@ the rest of the 3%.
    * - figure
      - value
    * - power at the workload (estimate)
-     - 178.4 mW, 79% in the macros (run 05)
+     - 177.7 mW (base), 178.6 mW (revision B), 79% in the macros (run 10)
    * - static drop in the block, VDD
-     - (run NN)
+     - 1.32% (base), 1.33% (revision B), 9.2 and 9.3 mV (run 10)
    * - static drop in the block, VSS
-     - (run NN)
+     - 2.15% (base), 2.17% (revision B), 15.0 and 15.2 mV (run 10)
 
 Clocks
 ------
@@ -128,41 +129,49 @@ pins). The ring needs clk to run at least four times as fast as ring_clk.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 18 18 18
+   :widths: 14 16 10 22 14 12 12
 
    * - clock
      - period
      - corner
-     - insertion delay, min to max
-     - mean
-     - skew at the registers
+     - arrival at the registers, early to late
+     - mean insertion
+     - skew
+     - macros' mean
    * - clk
      - 0.952 ns, 10 ns in shift
      - SS
-     - 246 to 349 ps (run NN)
-     - 332 ps (run NN)
-     - 103 ps (run NN)
+     - 319.8 to 409.6 ps
+     - 359.3 ps
+     - 32.7 ps
+     - 305.5 ps
    * - clk
      -
      - FF
-     - 126 to 196 ps (run NN)
-     - 186 ps (run NN)
-     - 70 ps (run NN)
+     - 172.8 to 224.1 ps
+     - 196.2 ps
+     - 21.9 ps
+     - 167.6 ps
    * - ring_clk
      - 10 ns, asynchronous to clk
      - SS
-     - 98 to 103 ps (run NN)
-     - 101 ps (run NN)
-     - 5 ps (run NN)
+     - 89.7 to 110.6 ps
+     - 100.0 ps
+     - 2.0 ps
+     -
    * - ring_clk
      -
      - FF
-     - 50 to 53 ps (run NN)
-     - 52 ps (run NN)
-     - 4 ps (run NN)
+     - 45.7 to 56.0 ps
+     - 50.8 ps
+     - 1.7 ps
+     -
 
-The figures are at the registers of the tree, without derate. The macros'
-clock pins hang on an early branch of the clk tree and are not in them.
+The figures come from ``make clock-report`` on the base of run 10, one
+corner a session. Arrivals carry the 5% derate of the constraints. Insertion
+and skew take each pin's midpoint between its early and late arrival. The
+macros' clock pins hang on an early branch of the clk tree, about 30 to 55 ps
+ahead of the registers, for the macros' hold. Revision B keeps the tree.
 
 Resets
 ------
@@ -231,20 +240,25 @@ data from end to end.
      - clock
      - flip-flops each
      - end to end
-   * - 0 to 2, 4 to 10, 12 to 14
+   * - 0 to 2, 4 to 9, 11 to 15
      - clk
      - 597
      - inverting
-   * - 3, 11, 15
+   * - 3
      - clk
      - 598
      - not inverting
+   * - 10
+     - clk
+     - 599
+     - inverting
    * - 16
      - ring_clk
      - 145
      - inverting
 
-The lengths come from the netlist of run NN, 9,700 scan flip-flops in all.
+The lengths come from the final netlist of run 10, 9,700 scan flip-flops in
+all, and revision B keeps them.
 
 Budgets
 -------
@@ -376,7 +390,9 @@ with the same directions in each. It requires parasitics in the SPEF for
 every net of the netlist with two or more terminals, and no parasitics for a
 net that the netlist lacks. It reads each mode's constraints into the timer
 with the netlist and SPEF, and fails on any warning while the constraints
-are read. On the base (run NN) it passed, with 37 single-terminal nets
-without parasitics (unused outputs), and the timer gave a worst setup slack
-of +26.0 ps at SS and a worst hold slack of +13.5 ps at FF in mode func.
-Revision B's views have not been built or read back.
+are read. On both revisions of run 10 it passed. The base has 33
+single-terminal nets without parasitics (unused outputs), and the timer,
+with the flow's own extraction, gave a worst setup slack of +21.4 ps at SS
+and a worst hold slack of +12.9 ps at FF in mode func. Revision B has 33
+such nets and gave +17.9 ps and +12.9 ps in mode func_eco. Sign-off's own
+extraction gives the figures of the README.

@@ -210,6 +210,22 @@ high on o[E-1] of each vertex. Batches leave in the order in which their
 first beats were taken. Output registers that the program did not write in
 this batch hold stale values.
 
+Export pin order
+~~~~~~~~~~~~~~~~
+
+The base places the export pins on the east edge of the south leg, from
+south to north as exp_valid, exp_ready, exp_last, then exp_data[0] to
+exp_data[127]. Revision B places the same pins on the north edge of the west
+leg in the same sequence counted from the notch westward, so exp_ready and
+exp_data[0] lie nearest the notch and exp_data[127] westmost. That puts
+exp_ready beside the corridor from the export port, and it meets setup by
+41.1 ps in revision B, the least slack of the revision (run 10,
+runs/10_release_signoff.rst). The reverse
+order on that edge put exp_ready some 400 um of route from the export
+registers and missed setup by 50.7 ps in the trial of
+runs/06_revision_b_trial.rst, so the GPU top must take the order above or a
+new base with the export port moved toward the corridor.
+
 State load
 ----------
 
