@@ -117,3 +117,21 @@ the first column.
      - 
      - 0 router
      - 
+   * - 10_release_signoff (base)
+     - 4b87cbf
+     - GDS from a clean checkout, whole sign-off
+     - +41.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 24,291
+   * - 10_release_signoff (revision B)
+     - 4b87cbf
+     - ECO, whole sign-off with --record
+     - +41.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 24,390
