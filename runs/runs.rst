@@ -125,7 +125,7 @@ the first column.
      - +12.3
      - 0
      - 0
-     - 24,291
+     - 24,292
    * - 10_release_signoff (revision B)
      - 4b87cbf
      - ECO, whole sign-off with --record
