@@ -128,11 +128,23 @@ both modes' constraints read without a warning.
 Release runs
 ------------
 
-After the record, ``signoff run --release`` started on both configurations
-in the same clone: the base at ``-j 3`` (run release_base) and revision B at
-``-j 5`` (run release_eco2). Neither had ended when this record was
-written. The first release run of revision B (release_eco, above) passed
-every check but the record.
+After the record, ``signoff run --release`` ran on both configurations in
+the same clone. The base's (run release_base, ``-j 3``, 88 minutes beside
+other runs):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ginan_vs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's (run release_eco2, ``-j 5``, 53 minutes), with its record row
+committed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ginan_vs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The VSS drop map of the base (``drop_vss_release.png``) is under 1% but for
 one spot of about 6 by 10 um around the macro clock buffer clk_macro_4,
