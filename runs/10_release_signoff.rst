@@ -61,7 +61,9 @@ violations. Its fix stage found nothing left to repair. The ECO report
 
    ECO REPORT PASS
 
-Sign-off's frozen check agreed: 5 of 5 items, logic, clock tree, outline and
+``make eco-equiv`` then proved revision B's netlist equal to the RTL, and
+so to the base (the equivalence checker: EQUIVALENT, exit 0, with scan_en
+held at 0 and the 36 macros compared at their pins). Sign-off's frozen check agreed: 5 of 5 items, logic, clock tree, outline and
 pins kept, with the 131 export pins excepted. ``make eco-report-cases``
 shows the report failing on tests/cases/eco_bad.def, which moves a clock
 buffer and changes too many cells.
