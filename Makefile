@@ -173,6 +173,91 @@ eco-equiv: $(ECO_RESULTS)/eco.v
 	$(EQUIV_CMD) $< $(ECO_RESULTS)/equiv > $(ECO_REPORTS)/equiv.log 2>&1 || { tail -20 $(ECO_REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(ECO_REPORTS)/equiv.log
 
+# REVISION C
+# A functional change in metal only. The patches in eco/revision_c/ are applied to a copy of the RTL, testbench and
+# model, whose synthesis is the reference of the equivalence check. The change itself is mapped onto the base's spare
+# cells on the base's routed layout, and only the changed nets are routed, on M2 to M5.
+METAL_RESULTS := build/$(DESIGN)_metal
+METAL_REPORTS := $(METAL_RESULTS)/reports
+METAL_SRC := $(METAL_RESULTS)/src
+METAL_PATCHES := $(wildcard $(addprefix eco/revision_c/,rtl.patch model.patch tb.patch))
+METAL_COPY := rtl tb model sim tests design.json
+.PHONY: metal-src metal-synth metal metal-report metal-report-cases metal-equiv metal-bench
+metal-src: $(METAL_RESULTS)/design.json
+metal-synth: $(METAL_RESULTS)/1_synth.v
+metal: $(METAL_RESULTS)/metal.gds
+
+$(METAL_RESULTS)/src.stamp: FORCE
+	$(call stamp,$(METAL_PATCHES) $(shell find $(METAL_COPY) -type f | sort),$(METAL_COPY))
+
+# The copy's design description names the copy's files; the bench's data stay where the bench looks for them.
+$(METAL_RESULTS)/design.json: $(METAL_RESULTS)/src.stamp
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r $(METAL_COPY) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 scripts/copy_design.py $(METAL_SRC) > $@
+
+METAL_RTL_FILES = $(sort $(wildcard $(METAL_SRC)/rtl/*.sv))
+$(METAL_RESULTS)/1_synth.stamp: $(METAL_RESULTS)/design.json FORCE
+	$(call stamp,$< $(METAL_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(METAL_RESULTS)/1_synth.v: REPORTS := $(METAL_REPORTS)
+$(METAL_RESULTS)/1_synth.v: $(METAL_RESULTS)/1_synth.stamp
+	@mkdir -p $(METAL_REPORTS)
+	SDC_FILE=$(SDC_FILE) RTL_FILES="$(METAL_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(METAL_REPORTS) \
+	  $(SYNTH_CMD) > $(METAL_REPORTS)/1_synth.log 2>&1 || { tail -20 $(METAL_REPORTS)/1_synth.log; exit 1; }
+
+# Cone mapping and rewiring on the base's database.
+$(METAL_RESULTS)/metal_edit.def: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/metal.tcl flow/setup.tcl $(SDC_FILE)
+	@mkdir -p $(METAL_REPORTS)
+	DB_IN=$< BASE_SPEF=$(RESULTS)/6_final.spef RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) \
+	  $(PNR_CMD) flow/metal.tcl > $(METAL_REPORTS)/metal.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal.log; exit 1; }
+	@grep -E "^(before|anchor|spare|changed nets)" $(METAL_REPORTS)/metal.log
+
+$(METAL_RESULTS)/metal_nets.txt: $(METAL_RESULTS)/metal_edit.def ;
+
+# The changed nets are routed in a session of their own, from the DEF, with every other net held.
+$(METAL_RESULTS)/metal_scratch.def: $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_nets.txt flow/metal_route.tcl
+	DEF_IN=$< CHANGED_NETS=$(METAL_RESULTS)/metal_nets.txt DEF_OUT=$@ REPORTS_DIR=$(METAL_REPORTS) \
+	  $(PNR_CMD) flow/metal_route.tcl > $(METAL_REPORTS)/metal_route.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_route.log; exit 1; }
+	@grep -E "^(held nets|router violations)" $(METAL_REPORTS)/metal_route.log
+
+$(METAL_RESULTS)/metal_spliced.def: $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_scratch.def scripts/splice_def.py
+	python3 scripts/splice_def.py $< $(METAL_RESULTS)/metal_scratch.def $(METAL_RESULTS)/metal_nets.txt $@
+
+$(METAL_RESULTS)/metal.odb: $(METAL_RESULTS)/metal_spliced.def flow/metal_final.tcl flow/setup.tcl $(SDC_FILE)
+	DEF_IN=$< RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) \
+	  $(PNR_CMD) flow/metal_final.tcl > $(METAL_REPORTS)/metal_final.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_final.log; exit 1; }
+	@grep -E "^after" $(METAL_REPORTS)/metal_final.log
+
+$(METAL_RESULTS)/metal.def $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/metal.spef: $(METAL_RESULTS)/metal.odb ;
+
+$(METAL_RESULTS)/metal.gds: $(METAL_RESULTS)/metal.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(METAL_RESULTS)/metal.def -rd gds=$@ > $(METAL_REPORTS)/metal_gds.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_gds.log; exit 1; }
+
+# Cells, masks, spares and timing against the base.
+metal-report: $(METAL_RESULTS)/metal.def
+	python3 scripts/metal_report.py $(RESULTS)/6_final.def $< --logs $(METAL_REPORTS)/metal.log \
+	  $(METAL_REPORTS)/metal_final.log > $(METAL_REPORTS)/metal_report.txt || { cat $(METAL_REPORTS)/metal_report.txt; exit 1; }
+	@cat $(METAL_REPORTS)/metal_report.txt
+
+# The report must reject a change that adds a cell or moves one.
+metal-report-cases:
+	@mkdir -p $(REPORTS)
+	! python3 scripts/metal_report.py tests/cases/metal_base.def tests/cases/metal_added.def > $(REPORTS)/metal_report_added.log 2>&1
+	@grep "FAIL .*added" $(REPORTS)/metal_report_added.log
+	! python3 scripts/metal_report.py tests/cases/metal_base.def tests/cases/metal_moved.def > $(REPORTS)/metal_report_moved.log 2>&1
+	@grep "FAIL .*moved" $(REPORTS)/metal_report_moved.log
+
+# The layout of revision C against its own RTL.
+metal-equiv: $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/design.json
+	RTL_FILES="$(METAL_RTL_FILES)" $(EQUIV_CMD) $< $(METAL_RESULTS)/equiv > $(METAL_REPORTS)/equiv.log 2>&1 || { tail -20 $(METAL_REPORTS)/equiv.log; exit 1; }
+	@tail -3 $(METAL_REPORTS)/equiv.log
+
+# Every run of revision C's bench, in the four-state simulator.
+metal-bench: $(METAL_RESULTS)/design.json
+	tests/run_bench_sim.sh $< $(METAL_RESULTS)/bench_sim
+
 # HAND-OFF VIEWS
 # Each revision's views go into a folder of their own. The layout, netlist and extraction are copied from the
 # revision's results. The abstract, both modes' constraints and the timing views are written from its database, the

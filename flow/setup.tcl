@@ -17,6 +17,8 @@ set_thread_count $::env(THREADS)
 # DESIGN
 if {[info exists ::env(DB_IN)]} {
   read_db $::env(DB_IN)
+} elseif {[info exists ::env(DEF_IN)]} {
+  read_def $::env(DEF_IN)
 } else {
   read_verilog $::env(NETLIST_IN)
   link_design $::env(DESIGN)
@@ -42,7 +44,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ROUTING LAYERS
 # Signals stay on M7 and below; M8 and M9 carry only the supply mesh. A netlist gets its layers once the floorplan has
 # made the tracks.
-if {[info exists ::env(DB_IN)]} {
+if {[info exists ::env(DB_IN)] || [info exists ::env(DEF_IN)]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 

@@ -3,15 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/bench_sim
+DESCRIPTION=${1:-design.json}
+OUT=${2:-build/bench_sim}
 mkdir -p "$OUT"
-python3 - > "$OUT/files.f" <<'PY'
+DESCRIPTION=$DESCRIPTION python3 - > "$OUT/files.f" <<'PY'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ["DESCRIPTION"]))
 print("\n".join(design["files"] + ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeram_256x128.sv",
                                    "sim/fakeregfile_128x64.sv"] + design["bench"]["files"]))
 PY
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESCRIPTION")
 
 passed=0
 failed=0
