@@ -274,11 +274,14 @@ takes a beat of each.
   load waits, attribute beats are taken one at a time: ``attr_ready`` is
   high for one cycle, and after a beat is taken it stays low until that
   beat's ``attr_last`` has been examined. No beat can then follow the last
-  beat of the open batch, so the load is never starved and never hangs on
-  an accepted batch that cannot complete.
+  beat of the open batch, so the load is never starved, and while RUN is 1
+  it never hangs on an accepted batch that cannot complete.
 * ``ld_ready`` rises once every batch taken before the load has been
   exported and the block is idle. The load's beats are then taken at one
   per cycle, and ``attr_ready`` stays low.
+* A taken batch starts only while RUN is 1. With RUN at 0 and a batch
+  taken, the load waits until RUN is written 1 again, or until a core reset
+  drops the batch.
 * ``attr_ready`` rises again after the ``ld_last`` beat has been written
   into every memory. A batch taken after that runs with the new state.
 * ``ld_valid`` and ``attr_valid`` rising in one cycle, with no batch open:
@@ -494,3 +497,160 @@ first plain flip-flop, one edge ahead of the rest.
        ring_clk edge after the rise or later. Earlier frames are dropped.
 
 Each reset must be held low for at least two cycles of its running clock.
+
+Revision C
+----------
+
+Revision C is a metal-only change on the release 1.1 base. It adds bit 1
+HALT to CONTROL, so that a call-stack fault stops the block after the batch
+that faulted. Every other port, register and rule above holds unchanged.
+
+CONTROL (0x01) reads {6'b0, HALT, RUN}:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 14 58
+
+   * - bit
+     - name
+     - access
+     - core reset
+     - function
+   * - 0
+     - RUN
+     - RW
+     - 1
+     - when 0 no new batch starts; cleared by a stack fault while HALT is 1
+   * - 1
+     - HALT
+     - RW
+     - 0
+     - when 1 a stack overflow or underflow clears RUN
+   * - 7:2
+     -
+     - RO
+     - 0
+     - read 0, writes ignored
+
+Stop on a stack fault
+~~~~~~~~~~~~~~~~~~~~~
+
+A stack fault is a CALL taken with four entries on the call stack
+(overflow) or a RETURN taken on an empty stack (underflow). While HALT is 1,
+RUN is cleared in every cycle in which such a fault reaches CONTROL. No
+batch starts after the one that faulted until RUN is written 1 again.
+
+* The batch that faulted runs to its end, as every started batch does. An
+  overflow does not end it, so it goes on to its END. A RETURN on an empty
+  stack ends the batch at that bundle.
+* The fault also sets its STATUS flag, as in the base, at the same clk edge
+  at which RUN falls. A read that sees STACK_OVERFLOW or STACK_UNDERFLOW
+  newly set with HALT at 1 therefore sees RUN at 0, unless CONTROL has been
+  written since.
+* HALT acts on the fault as it arrives, not on the sticky flags. Writing
+  HALT to 1 while a flag is already set leaves RUN alone.
+* With HALT at 0 a fault leaves RUN alone, as in the base.
+* A CONTROL write that the core performs in the cycle in which the fault
+  reaches CONTROL wins: RUN and HALT both take the written value. A write
+  in a later cycle sets them as written after the fault has cleared RUN.
+* Once RUN is written 1 again, the next batch starts at the next launch
+  decision. With HALT still at 1, the next fault stops the block again.
+
+Fault to launch decision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from cycle I, in which the sequencer issues the faulting
+bundle (its issue register is set and its bundle register holds the CALL or
+RETURN). The fault passes four registers before the launch decision sees
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - cycle
+     - register holding the fault
+     - cycles since the last issue (tight case)
+   * - I
+     - sequencer: issue and bundle registers, fault decoded
+     - 0, batch active
+   * - I + 1
+     - sequencer: ``stack_overflow`` or ``stack_underflow``
+     - 1
+   * - I + 2
+     - status pipe (``u_status_pipe``, one stage), at CONTROL's inputs
+     - 2
+   * - I + 3
+     - CONTROL: RUN at 0, STATUS flag set
+     - 3
+   * - I + 4
+     - run pipe (``u_run_pipe``, one stage): the sequencer's run input at 0
+     - 4
+   * - I + 5
+     - run input still at 0
+     - 5, earliest launch decision, blocked
+
+RUN is seen low by the sequencer's launch decision four cycles after the
+faulting issue. A batch can launch no earlier than five cycles after the
+previous batch's last bundle has issued, because the sequencer counts the
+cycles since its last issue and launches only at a count of 5 or more. The
+faulting bundle issues no later than its
+batch's last bundle, so RUN is low at every launch decision after that
+batch, with at least one cycle to spare.
+
+The tight case is an underflow in the last bundle: the RETURN on an empty
+stack is itself the last bundle, RUN is seen low in cycle I + 4 and the
+earliest launch decision is in cycle I + 5, which it blocks. After an
+overflow the batch issues at least one more bundle, eight cycles later, so
+the margin is at least nine cycles. Revision C's testbench checks these
+figures.
+
+Resets with HALT set
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - event
+     - CONTROL after it
+   * - core reset (rst_n)
+     - RUN 1, HALT 0, read as 0x01. A fault in flight in the sequencer or
+       the status pipe is dropped with the reset and clears nothing.
+   * - ring reset (ring_rst_n)
+     - unchanged, as every core register. A halted block stays halted, and
+       batches held by it stay held.
+
+Halted block and state load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A halted block keeps the batches that it has taken. A batch whose input
+half is complete, or whose beats have started, stays in the input buffer
+and does not start, and the attribute port goes on filling the other half
+while it is free. BUSY does not count a held batch, so it falls once the
+faulting batch has been exported. A state load is granted only with both
+input halves empty and every output half exported, so a load that arrives
+while a batch is held is never granted and ``ld_ready`` stays low. A host
+that sees a STACK flag set with BUSY low must therefore recover as below
+before it loads a corrected program.
+
+The recovery from a halt is:
+
+#. A core reset. The held batches and the buffers' contents are dropped, the
+   bundle and constant memories are kept, the state registers are cleared,
+   and CONTROL reads 0x01 (RUN 1, HALT 0). A load that was waiting at the
+   port has had no beat taken, so its sender still holds it, and it is
+   taken after the reset like any first load.
+#. The state load, of a corrected program or of the state registers alone.
+   No batch is taken until it ends.
+#. CONTROL written with HALT 1 and RUN 1 (0x03).
+
+The ring serves CONTROL as soon as the core has left reset, so the write of
+step 3 may also come before the load ends, which covers the first batches
+of the new program as well. Writing RUN 1 without a core reset runs the
+held batches with the program that faulted, and each of them can halt the
+block again.
+
+The promise of the base holds in revision C while RUN is 1: a load is never
+starved and never hangs on an accepted batch. With RUN at 0 after a halt, it
+holds only once the recovery's core reset has dropped the held batches.
