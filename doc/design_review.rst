@@ -6,9 +6,12 @@ it, from the requirements and the plan alone. They worked concrete cases
 through it and reported only faults they could show. A second reading of
 the plan added four cases that held (R1 to R4). A fifth, that the register
 files cannot write one component of a pair, did not: the register file has
-a write mask per bit. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that
-covers it. Testbench runs are named by their plusargs in design.json.
+a write mask per bit. The release 1.1 section of the plan (spare cells
+and revision C) was reviewed the same way, with its cases worked from the
+RTL, the flow scripts and the run records (rows 13 to 17). Each row gives
+the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Testbench runs are named by their plusargs in
+design.json, revision C's in its patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +151,61 @@ covers it. Testbench runs are named by their plusargs in design.json.
      - Addressing by position: each node decrements the hop count and the
        node that sees zero takes the frame.
      - tests/unit/ring_chain_tb.sv (two chained instances)
+   * - 13
+     - With HALT at 1, batch k ends on a RETURN on an empty stack and RUN
+       falls before the next launch decision, while batch k+1 already
+       fills its input half. The host sees STACK_UNDERFLOW with BUSY low
+       and starts a load of a corrected program, which is granted only
+       with no full input half, so ``ld_ready`` never rises.
+     - high
+     - A halted block keeps the batches it has taken and a load waits for
+       them. The recovery is a core reset (held batches dropped, memories
+       kept, RUN 1, HALT 0), then the load, then HALT again
+       (interface.rst, revision C).
+     - revision C's bench run ``+test=halt_recovery``; the recovery rule
+       in the specification
+   * - 14
+     - A detailed reroute of the changed nets on the routed database moves
+       neighbouring M6 and M7 wiring, which carries the clock tree and the
+       only east-west tracks over the register-file columns, so nets that
+       revision C never touched change on masks it must keep.
+     - high
+     - The changed nets are routed on M2 to M5 in a scratch session from
+       the base DEF with every other net fixed, and their wiring is
+       spliced into the patched DEF. Existing nets are tapped at or below
+       M5, and the held layers come from the frozen check's result.
+     - the metal-only stage's scratch-session routing (flow/metal.tcl);
+       sign-off's frozen check on signoff/ginan_vs_metal.toml
+   * - 15
+     - A regular grid of about 88 spare groups at a 14.5 um pitch can
+       fall into the halos of lane 0's register-file columns and leave a
+       12.8 um channel empty. A cell there is about 76 um of route from
+       the nearest group with M6 unavailable, three times the 25 um aim.
+     - medium
+     - A line of groups at most 25 um apart down every channel between
+       macro columns and in the pocket beside the instruction banks, then
+       the grid in the open logic. Reach is route distance on M2 to M5
+       around the macros (plan.rst, spare cells).
+     - the channel lines; the floorplan check's spare reach limit of
+       25 um (``make check``), failing on a floorplan with an empty
+       channel (``make check-cases``)
+   * - 16
+     - The kit has no MUX2, so HALT's hold multiplexer, the RUN clear and
+       the read-back of bit 1 take about ten cells, with three NAND2 and
+       four INV among them, more than one spare group holds.
+     - medium
+     - Groups of x1 cells that the kit has (scan flip-flop, NAND2, NOR2,
+       two INV, AOI21, OAI21, AOI22, BUF), and the change counted against
+       the base netlist's own nets.
+     - the group contents; revision C's ECO report (spares used by type)
+       and the equivalence proof of its netlist
+   * - 17
+     - A spare scan flip-flop with every input tied has SE low, so in
+       shift it loads its tied D and the chain that holds it stops
+       shifting.
+     - medium
+     - Only D is tied. SE is on the scan_en tree, and the spares are
+       placed before scan stitching, so each spare flip-flop sits on a
+       chain.
+     - the SE rule; the scan shift simulation through every chain
+       (``make scan-shift``)
