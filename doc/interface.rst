@@ -553,7 +553,7 @@ batch starts after the one that faulted until RUN is written 1 again.
 * A CONTROL write that the core performs in the cycle in which the fault
   reaches CONTROL wins: RUN and HALT both take the written value. A write
   in a later cycle sets them as written after the fault has cleared RUN.
-* Once RUN is written 1 again, the next batch starts at the next launch
+* Once RUN is written 1 again, a held batch starts at the next launch
   decision. With HALT still at 1, the next fault stops the block again.
 
 Fault to launch decision
@@ -618,8 +618,8 @@ Resets with HALT set
      - RUN 1, HALT 0, read as 0x01. A fault in flight in the sequencer or
        the status pipe is dropped with the reset and clears nothing.
    * - ring reset (ring_rst_n)
-     - unchanged, as every core register. A halted block stays halted, and
-       batches held by it stay held.
+     - unchanged, like every other core register. A halted block stays
+       halted, and the batches that it holds stay held.
 
 Halted block and state load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
