@@ -320,11 +320,13 @@ handoff-check-$(1)-%: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc $(HANDOFF)/$(1)/$(DESIGN).
 	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/$(1)/check_$$*.log
 endef
 
-# Revision B's views are made once its ECO has run.
-HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b)
+# Revision B's and C's views are made once their stages have run.
+HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b) \
+  $(if $(wildcard $(METAL_RESULTS)/metal.odb),revision_c)
 $(eval $(call handoff_views,base,$(RESULTS),6_final,func shift))
 $(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
-.PHONY: handoff handoff-check handoff-check-cases $(foreach revision,base revision_b,handoff-$(revision) \
+$(eval $(call handoff_views,revision_c,$(METAL_RESULTS),metal,func shift))
+.PHONY: handoff handoff-check handoff-check-cases $(foreach revision,base revision_b revision_c,handoff-$(revision) \
   handoff-check-$(revision) handoff-check-$(revision)-views)
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 handoff-check: $(HANDOFF_REVISIONS:%=handoff-check-%)

@@ -6,6 +6,7 @@ JOBS=${SIGNOFF_JOBS:-5}
 LOG=build/signoff_all
 BASE=build/ginan_vs
 ECO=build/ginan_vs_eco
+METAL=build/ginan_vs_metal
 mkdir -p "$LOG"
 passed=0
 failed=0
@@ -48,6 +49,7 @@ item() {
 # LAYOUTS
 item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
 item eco flow "$ECO/reports/eco.log" "^(revision adds|worst (setup|hold) slack)" make eco
+item metal flow "$METAL/reports/metal_final.log" "^after: worst (setup|hold)" make metal metal-synth
 
 # PROJECT CHECKS
 item scan-shift flow - "^[0-9]+ passed, [0-9]+ failed" make scan-shift SCAN_NETLIST="$BASE/6_final.v"
@@ -62,11 +64,16 @@ item clock-FF flow - "^clock report FF" make clock-report-FF
 item floorplan flow - "^(ok +utilization|floorplan check)" make check
 item floorplan-routed flow - "^(ok +utilization|floorplan check)" make check-routed
 item eco-report eco - "^(any |clock tree|ECO REPORT)" make eco-report
+item scan-shift-metal metal - "^[0-9]+ passed, [0-9]+ failed" \
+  make scan-shift SCAN_NETLIST="$METAL/metal.v" SCAN_LOG="$METAL/reports/scan_shift.log"
+item metal-report metal - "^(spares: |nets rerouted|METAL REPORT)" make metal-report
+item metal-equiv metal - "EQUIVALENT|NOT EQUIVALENT" make metal-equiv
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
 item signoff flow - "^SIGNOFF PASS" signoff run signoff/ginan_vs.toml -j "$JOBS" --out build/signoff/full
 item signoff-eco eco - "^SIGNOFF PASS" signoff run signoff/ginan_vs_eco.toml -j "$JOBS" --out build/signoff/full_eco
+item signoff-metal metal - "^SIGNOFF PASS" signoff run signoff/ginan_vs_metal.toml -j "$JOBS" --out build/signoff/full_metal
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

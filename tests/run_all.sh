@@ -41,6 +41,7 @@ lanes=$!
   step bench make bench THREADS="$LANE_THREADS"
   step bench-sim make bench-sim
   step coverage signoff run signoff/ginan_vs.toml --only coverage -j "$LANE_THREADS" --out build/signoff/coverage
+  step metal-bench make metal-bench
 ) &
 lanes="$lanes $!"
 
@@ -72,9 +73,21 @@ step final make final THREADS="$THREADS"
   step cell-figures-rejects make cell-figures-cases
 ) &
 lanes="$lanes $!"
+final="-o $RESULTS/6_final.odb -o $RESULTS/6_final.def -o $RESULTS/6_final.v -o $RESULTS/6_final.spef -o $RESULTS/6_final.gds"
+# REVISION C
+# The metal-only change on the routed base, its report against the base, and its proof against the patched RTL.
+(
+  # shellcheck disable=SC2086
+  step metal make $final metal THREADS="$LANE_THREADS"
+  # shellcheck disable=SC2086
+  step metal-report make $final metal-report
+  step metal-report-rejects make metal-report-cases
+  # shellcheck disable=SC2086
+  step metal-equiv make $final metal-equiv THREADS="$LANE_THREADS"
+) &
+lanes="$lanes $!"
 # HAND-OFF VIEWS
 (
-  final="-o $RESULTS/6_final.odb -o $RESULTS/6_final.def -o $RESULTS/6_final.v -o $RESULTS/6_final.spef -o $RESULTS/6_final.gds"
   # shellcheck disable=SC2086
   step handoff make $final handoff-base THREADS="$LANE_THREADS"
   # shellcheck disable=SC2086
