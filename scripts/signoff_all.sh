@@ -71,9 +71,39 @@ item metal-equiv metal - "EQUIVALENT|NOT EQUIVALENT" make metal-equiv
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
-item signoff flow - "^SIGNOFF PASS" signoff run signoff/ginan_vs.toml -j "$JOBS" --out build/signoff/full
-item signoff-eco eco - "^SIGNOFF PASS" signoff run signoff/ginan_vs_eco.toml -j "$JOBS" --out build/signoff/full_eco
-item signoff-metal metal - "^SIGNOFF PASS" signoff run signoff/ginan_vs_metal.toml -j "$JOBS" --out build/signoff/full_metal
+# SIGNOFF_SIDE_BY_SIDE whole runs go at once, each with SIGNOFF_JOBS cores, and SIGNOFF_FLAGS (--record, --release)
+# go to every one.
+SIDE_BY_SIDE=${SIGNOFF_SIDE_BY_SIDE:-1}
+# shellcheck disable=SC2206
+FLAGS=(${SIGNOFF_FLAGS:-})
+runs=()
+started=()
+whole() {
+  local name=$1 needs=$2 config=$3
+  if [ "$needs" != "-" ] && [[ " $broken " == *" $needs "* ]]; then
+    return
+  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$SIDE_BY_SIDE" ]; do
+    wait -n
+  done
+  signoff run "$config" -j "$JOBS" --out "build/signoff/${name/signoff/full}" "${FLAGS[@]}" > "$LOG/$name.run" 2>&1 &
+  started+=("$name")
+}
+runs=("signoff flow signoff/ginan_vs.toml" "signoff-metal metal signoff/ginan_vs_metal.toml"
+      "signoff-eco eco signoff/ginan_vs_eco.toml")
+for run in "${runs[@]}"; do
+  # shellcheck disable=SC2086
+  whole $run
+done
+wait
+for run in "${runs[@]}"; do
+  read -r name needs config <<< "$run"
+  if [[ " ${started[*]} " == *" $name "* ]]; then
+    item "$name" - - "^SIGNOFF PASS" grep -E "^SIGNOFF" "$LOG/$name.run"
+  else
+    item "$name" "$needs" - "^SIGNOFF PASS" false
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
