@@ -154,6 +154,9 @@ set cone {
   read_halt     OAI21 {A1 read_select_n A2 halt_n B read_value_n}                  read_halt_n
   read_value    INV   {A read_halt_n}                                              read_value_n_halt
 }
+# The spare flop takes the register's name from the patched RTL's synthesis, which the equivalence check pairs by
+# name; its cell, place and clock stay as they are.
+set halt_register {u_ring_node.u_registers.halt_q$_DFFE_PP_}
 set masters {AOI22 AOI22x1 NOR2 NOR2x1 INV INVx1 NAND2 NAND2x1 AOI21 AOI21x1 OAI21 OAI21x1 FLOP SDFHx1}
 set outputs {AOI22 Y NOR2 Y INV Y NAND2 Y AOI21 Y OAI21 Y FLOP QN}
 
@@ -216,6 +219,8 @@ foreach {gate type inputs output} $cone {
   set inst [dict get $used $gate]
   if {$type eq "FLOP"} {
     dict set nets $output [pin_net $inst QN]
+    puts "spare $gate [$inst getName] becomes the register $halt_register"
+    $inst rename $halt_register
   } else {
     set net [odb::dbNet_create $block $output]
     [$inst findITerm [dict get $outputs $type]] connect $net

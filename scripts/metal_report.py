@@ -72,6 +72,15 @@ def main():
     # Every cell, fill and tie cells too, keeps its master and its place.
     base_cells, base_nets, base_clocks, base_pins = read_def(options.base)
     metal_cells, metal_nets, metal_clocks, metal_pins = read_def(options.metal)
+
+    # A spare flip-flop that takes a register's name, so that the equivalence check pairs it, is the same cell in the
+    # same place: it is compared under its base name.
+    places = {cell: name for name, cell in base_cells.items() if name not in metal_cells}
+    renamed = {name: places[cell] for name, cell in metal_cells.items()
+               if name not in base_cells and cell in places}
+    metal_cells = {renamed.get(name, name): cell for name, cell in metal_cells.items()}
+    metal_nets = {net: sorted((renamed.get(cell, cell), pin) for cell, pin in connections)
+                  for net, connections in metal_nets.items()}
     added = sorted(set(metal_cells) - set(base_cells))
     removed = sorted(set(base_cells) - set(metal_cells))
     kept = set(base_cells) & set(metal_cells)
@@ -85,6 +94,9 @@ def main():
         print(f"{label:<10} {len(names):>6}")
         if names:
             failures.append(f"{len(names)} cells {label}: {' '.join(names[:5])}")
+    print(f"{'renamed':<10} {len(renamed):>6}")
+    for new_name, old_name in sorted(renamed.items()):
+        print(f"  {old_name} is now {new_name}")
 
     # SPARES
     # A spare is used once any of its pins is on another net than in the base.
