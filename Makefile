@@ -58,7 +58,9 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 picture: $(RESULTS)/place.png
-pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png
+pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png $(RESULTS)/structure.png
+.PHONY: structure-picture
+structure-picture: $(RESULTS)/structure.png
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs or its settings change, not their dates. Its stamp holds their hash
@@ -283,6 +285,12 @@ $(RESULTS)/place.png: $(RESULTS)/3_place.odb
 
 $(RESULTS)/route.png: $(RESULTS)/6_final.odb
 	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd wires=1 -rd image=$@ > $(REPORTS)/picture_route.log 2>&1
+
+# The floorplan's structure on the routed layout: cells by unit, macros by kind, pins by interface, for the README.
+$(RESULTS)/structure.png: $(RESULTS)/6_final.odb scripts/picture.py
+	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd structure=1 -rd image=$@ > $(REPORTS)/picture_structure.log 2>&1 \
+	  || { tail -20 $(REPORTS)/picture_structure.log; exit 1; }
+	@cat $(REPORTS)/picture_structure.log
 
 # Track use of the routed wires in 5 um tiles, the highest over M2 to M7.
 $(RESULTS)/congestion.png: $(RESULTS)/6_final.odb scripts/congestion.py
