@@ -333,6 +333,27 @@ clock-report-cases:
 	  $(CHECK_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
 	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
 
+# PATH GROUPS
+# The five worst pairs of start and end modules, setup at SS and hold at FF, each corner timed in a session of its
+# own on sign-off's extraction of the routed layout, which the fix stage reads too.
+.PHONY: path-groups path-groups-SS path-groups-FF path-groups-cases
+path-groups: path-groups-SS path-groups-FF
+
+$(FIX_RC)/parasitics/FF.spef: $(FIX_RC)/parasitics/SS.spef ;
+
+path-groups-SS path-groups-FF: path-groups-%: $(RESULTS)/6_final.def $(FIX_RC)/parasitics/%.spef scripts/path_groups.tcl
+	@mkdir -p $(REPORTS)
+	DEF_IN=$(RESULTS)/6_final.def SPEF_IN=$(FIX_RC)/parasitics/$*.spef PATH_CORNER=$* $(CHECK_CMD) scripts/path_groups.tcl \
+	  > $(REPORTS)/path_groups_$*.log 2>&1 || { grep -E "^(FAIL|path groups)" $(REPORTS)/path_groups_$*.log; exit 1; }
+	@sed -n '/^path groups/,$$p' $(REPORTS)/path_groups_$*.log
+
+# The report must reject a layout whose clock net is cut from its port, since its registers then have no check.
+path-groups-cases:
+	@mkdir -p $(REPORTS)
+	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
+	  $(CHECK_CMD) scripts/path_groups.tcl > $(REPORTS)/path_groups_cases.log 2>&1
+	@grep "^FAIL 2 unconstrained endpoints" $(REPORTS)/path_groups_cases.log
+
 # SIGN-OFF
 # Builds both revisions to GDS, runs the project's own checks on them, then each whole sign-off run, one after the
 # other. One line an item, and a pass/fail count at the end.
