@@ -18,7 +18,10 @@ PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
 EQUIV_CMD = tools/equiv.sh
 
 # CHECKS AND PICTURES
-CHECK_CMD = openroad -no_init -exit
+# The floorplan check and the path groups run in the router. The clock report stays in OpenROAD, whose hold skew
+# between register pairs the router does not reproduce (README.rst).
+CHECK_CMD = $(PNR_CMD)
+CLOCK_REPORT_CMD = openroad -no_init -exit
 PICTURE_CMD = klayout -zz -r scripts/picture.py
 
 # SIMULATION
