@@ -322,7 +322,7 @@ clock-report: clock-report-SS clock-report-FF
 
 clock-report-SS clock-report-FF: clock-report-%: $(CLOCK_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(REPORTS)
-	DEF_IN=$(CLOCK_DEF) SPEF_IN=$(CLOCK_SPEF) CLOCK_CORNER=$* $(CHECK_CMD) scripts/clock_report.tcl \
+	DEF_IN=$(CLOCK_DEF) SPEF_IN=$(CLOCK_SPEF) CLOCK_CORNER=$* $(CLOCK_REPORT_CMD) scripts/clock_report.tcl \
 	  > $(REPORTS)/clock_$*.log 2>&1 || { grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log; tail -3 $(REPORTS)/clock_$*.log; exit 1; }
 	@grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log
 
@@ -330,7 +330,7 @@ clock-report-SS clock-report-FF: clock-report-%: $(CLOCK_DEF) $(CLOCK_SPEF)
 clock-report-cases:
 	@mkdir -p $(REPORTS)
 	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
-	  $(CHECK_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
+	  $(CLOCK_REPORT_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
 	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
 
 # PATH GROUPS
