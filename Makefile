@@ -58,7 +58,9 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 picture: $(RESULTS)/place.png
-pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png
+pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png $(RESULTS)/structure.png
+.PHONY: structure-picture
+structure-picture: $(RESULTS)/structure.png
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs or its settings change, not their dates. Its stamp holds their hash
@@ -371,6 +373,12 @@ $(RESULTS)/place.png: $(RESULTS)/3_place.odb
 $(RESULTS)/route.png: $(RESULTS)/6_final.odb
 	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd wires=1 -rd image=$@ > $(REPORTS)/picture_route.log 2>&1
 
+# The floorplan's structure on the routed layout: cells by unit, macros by kind, pins by interface, for the README.
+$(RESULTS)/structure.png: $(RESULTS)/6_final.odb scripts/picture.py
+	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd structure=1 -rd image=$@ > $(REPORTS)/picture_structure.log 2>&1 \
+	  || { tail -20 $(REPORTS)/picture_structure.log; exit 1; }
+	@cat $(REPORTS)/picture_structure.log
+
 # Track use of the routed wires in 5 um tiles, the highest over M2 to M7.
 $(RESULTS)/congestion.png: $(RESULTS)/6_final.odb scripts/congestion.py
 	klayout -zz -r scripts/congestion.py -rd def=$(RESULTS)/6_final.def -rd image=$@ > $(REPORTS)/congestion.log 2>&1
@@ -401,7 +409,7 @@ clock-report: clock-report-SS clock-report-FF
 
 clock-report-SS clock-report-FF: clock-report-%: $(CLOCK_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(REPORTS)
-	DEF_IN=$(CLOCK_DEF) SPEF_IN=$(CLOCK_SPEF) CLOCK_CORNER=$* $(CHECK_CMD) scripts/clock_report.tcl \
+	DEF_IN=$(CLOCK_DEF) SPEF_IN=$(CLOCK_SPEF) CLOCK_CORNER=$* $(CLOCK_REPORT_CMD) scripts/clock_report.tcl \
 	  > $(REPORTS)/clock_$*.log 2>&1 || { grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log; tail -3 $(REPORTS)/clock_$*.log; exit 1; }
 	@grep -E "^(ok|FAIL|clock) " $(REPORTS)/clock_$*.log
 
@@ -409,8 +417,29 @@ clock-report-SS clock-report-FF: clock-report-%: $(CLOCK_DEF) $(CLOCK_SPEF)
 clock-report-cases:
 	@mkdir -p $(REPORTS)
 	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
-	  $(CHECK_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
+	  $(CLOCK_REPORT_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
 	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
+
+# PATH GROUPS
+# The five worst pairs of start and end modules, setup at SS and hold at FF, each corner timed in a session of its
+# own on sign-off's extraction of the routed layout, which the fix stage reads too.
+.PHONY: path-groups path-groups-SS path-groups-FF path-groups-cases
+path-groups: path-groups-SS path-groups-FF
+
+$(FIX_RC)/parasitics/FF.spef: $(FIX_RC)/parasitics/SS.spef ;
+
+path-groups-SS path-groups-FF: path-groups-%: $(RESULTS)/6_final.def $(FIX_RC)/parasitics/%.spef scripts/path_groups.tcl
+	@mkdir -p $(REPORTS)
+	DEF_IN=$(RESULTS)/6_final.def SPEF_IN=$(FIX_RC)/parasitics/$*.spef PATH_CORNER=$* $(CHECK_CMD) scripts/path_groups.tcl \
+	  > $(REPORTS)/path_groups_$*.log 2>&1 || { grep -E "^(FAIL|path groups)" $(REPORTS)/path_groups_$*.log; exit 1; }
+	@sed -n '/^path groups/,$$p' $(REPORTS)/path_groups_$*.log
+
+# The report must reject a layout whose clock net is cut from its port, since its registers then have no check.
+path-groups-cases:
+	@mkdir -p $(REPORTS)
+	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
+	  $(CHECK_CMD) scripts/path_groups.tcl > $(REPORTS)/path_groups_cases.log 2>&1
+	@grep "^FAIL 2 unconstrained endpoints" $(REPORTS)/path_groups_cases.log
 
 # SIGN-OFF
 # Builds both revisions to GDS, runs the project's own checks on them, then each whole sign-off run, one after the
