@@ -232,11 +232,233 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are horizontal M4 bars, crossed here by M5 straps that rise straight to the M8 mesh.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo 1.08 -voltage_domains CORE
+# The grid's halo is half the row halo above and below a macro, so that the core straps reach the outer rail of the
+# last row there. With the full halo they stopped short of it, and that rail had no via up beside the macro.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.08 0.54} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 pdngen
+
+# HALO EDGE STRAPS
+# A row that ends against a macro's halo is fed from one side only, by the last strap before the halo. Where that
+# strap is farther from the row end than half the pitch (the longest run between two straps), a strap of the net is
+# added along the halo edge, over the last sites of those rows. Its vias copy the stacks that pdngen made for the
+# core straps, to the rails and to the M8 mesh, so that pdngen's own via choice holds.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu 1.08]
+set reach [ord::microns_to_dbu 2.7]
+set strap_width [ord::microns_to_dbu 0.312]
+set strap_spacing [ord::microns_to_dbu 0.096]
+set track [ord::microns_to_dbu 0.048]
+
+proc supply_wires {net_name layer_name} {
+  set wires {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $wires
+}
+
+# Vias of the net from the given bottom layers, and its patches on the layers between, that lie in the box. Each is
+# kept with its offset from the box's centre.
+proc via_stack {net_name box bottom_layers} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set stack {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] via_x via_y
+        set via [$shape getBlockVia]
+        if {$via_x >= $x0 && $via_x <= $x1 && $via_y >= $y0 && $via_y <= $y1
+            && [[$via getBottomLayer] getName] in $bottom_layers} {
+          lappend stack [list via $via [expr {$via_x - $x}] [expr {$via_y - $y}]]
+        }
+      } elseif {[[$shape getTechLayer] getName] in [lrange $bottom_layers 1 end]
+                && [$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+        lappend stack [list patch [$shape getTechLayer] [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
+                         [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}] [$shape getWireShapeType]]
+      }
+    }
+  }
+  return $stack
+}
+
+# Reference stacks, from a crossing of a core strap with a rail and with an M8 strap of each net
+proc copied_stack {net_name straps wires bottom_layers} {
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    foreach wire $wires {
+      lassign $wire wx0 wy0 wx1 wy1
+      if {$wx0 <= $sx0 && $wx1 >= $sx1 && $wy0 >= $sy0 && $wy1 <= $sy1} {
+        set stack [via_stack $net_name [list $sx0 $wy0 $sx1 $wy1] $bottom_layers]
+        if {[llength [lsearch -all -index 0 $stack via]] == [llength $bottom_layers]} {
+          return $stack
+        }
+      }
+    }
+  }
+  error "no via stack of $net_name from [lindex $bottom_layers 0] to copy"
+}
+
+foreach net_name {VSS VDD} {
+  set straps {}
+  foreach wire [supply_wires $net_name M5] {
+    if {[lindex $wire 2] - [lindex $wire 0] == $strap_width} {
+      lappend straps $wire
+    }
+  }
+  dict set core_straps $net_name $straps
+  dict set rails $net_name [supply_wires $net_name M2]
+  dict set mesh $net_name [supply_wires $net_name M8]
+  dict set m5_shapes $net_name [supply_wires $net_name M5]
+  dict set stacks $net_name rails [copied_stack $net_name $straps [dict get $rails $net_name] {M2 M3 M4}]
+  dict set stacks $net_name mesh [copied_stack $net_name $straps [dict get $mesh $net_name] {M5 M6 M7}]
+}
+
+# Edges of the macro halos, those of a column of macros joined into one
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend edges [list west [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    lappend edges [list east [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set columns {}
+foreach edge [lsort -index 2 -integer $edges] {
+  lassign $edge side x bottom top
+  set joined 0
+  for {set index 0} {$index < [llength $columns]} {incr index} {
+    lassign [lindex $columns $index] column_side column_x column_bottom column_top
+    if {$column_side eq $side && $column_x == $x && $bottom <= $column_top} {
+      lset columns $index 3 [expr {max($column_top, $top)}]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend columns $edge
+  }
+}
+
+# Rails that end against each edge, and the distance from their ends to the nearest strap of the net
+set edge_straps {}
+set rail_ends 0
+set far_ends 0
+set longest 0
+foreach column $columns {
+  lassign $column side edge bottom top
+  set needed {}
+  set ends {}
+  dict for {net_name net_rails} $rails {
+    set farthest 0
+    foreach rail $net_rails {
+      lassign $rail rx0 ry0 rx1 ry1
+      set end [expr {$side eq "west" ? $rx1 : $rx0}]
+      if {abs($end - $edge) > $track || $ry0 < $bottom || $ry1 > $top} {
+        continue
+      }
+      lappend ends $ry0 $ry1
+      set nearest [expr {$rx1 - $rx0}]
+      foreach strap [dict get $core_straps $net_name] {
+        lassign $strap sx0 sy0 sx1 sy1
+        set centre [expr {($sx0 + $sx1) / 2}]
+        if {$sy0 <= $ry0 && $sy1 >= $ry1 && $centre >= $rx0 && $centre <= $rx1} {
+          set nearest [expr {min($nearest, abs($centre - $edge))}]
+        }
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+      incr rail_ends
+      if {$nearest > $reach} {
+        incr far_ends
+      }
+    }
+    set longest [expr {max($longest, $farthest)}]
+    if {$farthest > $reach} {
+      lappend needed $net_name
+    }
+  }
+  if {[llength $needed] == 0} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$ends]
+  set high [tcl::mathfunc::max {*}$ends]
+
+  # Nearest place to the edge that keeps the strap spacing to every M5 supply shape
+  set direction [expr {$side eq "west" ? -1 : 1}]
+  foreach net_name $needed {
+    set placed 0
+    for {set offset $strap_spacing} {$offset < $reach && !$placed} {incr offset $track} {
+      set near [expr {$edge + $direction * $offset}]
+      set far [expr {$near + $direction * $strap_width}]
+      set x0 [expr {min($near, $far)}]
+      set x1 [expr {max($near, $far)}]
+      set placed 1
+      foreach shape [concat {*}[dict values $m5_shapes]] {
+        lassign $shape ox0 oy0 ox1 oy1
+        if {$oy1 > $low && $oy0 < $high && $ox1 + $strap_spacing > $x0 && $ox0 - $strap_spacing < $x1} {
+          set placed 0
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "no room for a $net_name strap at the $side halo edge at x [ord::dbu_to_microns $edge] um"
+    }
+    dict lappend m5_shapes $net_name [list $x0 $low $x1 $high]
+    lappend edge_straps [list $net_name $x0 $low $x1 $high]
+  }
+}
+
+# Straps and their via stacks
+set stack_count 0
+foreach strap $edge_straps {
+  lassign $strap net_name x0 low x1 high
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set x [expr {($x0 + $x1) / 2}]
+  set y0 $low
+  set y1 $high
+  set crossings {}
+  foreach rail [dict get $rails $net_name] {
+    lassign $rail rx0 ry0 rx1 ry1
+    if {$rx0 <= $x0 && $rx1 >= $x1 && $ry0 >= $low && $ry1 <= $high} {
+      lappend crossings rails [expr {($ry0 + $ry1) / 2}]
+    }
+  }
+  foreach wire [dict get $mesh $net_name] {
+    lassign $wire wx0 wy0 wx1 wy1
+    if {$wx0 <= $x0 && $wx1 >= $x1 && $wy0 >= $low && $wy1 <= $high} {
+      lappend crossings mesh [expr {($wy0 + $wy1) / 2}]
+    }
+  }
+  foreach {kind y} $crossings {
+    foreach shape [dict get $stacks $net_name $kind] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - block_via dx dy
+        set box [odb::dbSBox_create $swire $block_via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE]
+      } else {
+        lassign $shape - layer dx0 dy0 dx1 dy1 type
+        set box [odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] \
+                   [expr {$y + $dy1}] $type]
+      }
+      set y0 [expr {min($y0, [$box yMin])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    incr stack_count
+  }
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x0 $y0 $x1 $y1 STRIPE
+}
+puts "halo edges: $far_ends of $rail_ends rail ends farther than [ord::dbu_to_microns $reach] um from a strap,\
+  at most [ord::dbu_to_microns $longest] um"
+puts "halo edge straps: [llength $edge_straps], with $stack_count via stacks"
 
 # OUTPUT
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
