@@ -41,8 +41,12 @@ dbu = source.dbu
 die = top.bbox()
 
 # DRAWING
-bins = [(0.0, 1.0, 0x2a9d3a), (1.0, 2.0, 0x9fd39f), (2.0, 3.0, 0xf2e086), (3.0, 6.0, 0xf0a050), (6.0, 12.0, 0xd03020),
-        (12.0, 999.0, 0x801020)]
+# Bin edges in percent of the supply, one colour each from low to high; the last bin is open above.
+colors = [0x2a9d3a, 0x9fd39f, 0xf2e086, 0xf0a050, 0xd03020, 0x801020]
+edges = [float(value) for value in str(globals().get("steps", "0,1,2,3,6,12")).split(",")]
+if len(edges) > len(colors) or edges != sorted(edges):
+    raise ValueError(f"steps must be at most {len(colors)} rising edges, not {edges}")
+bins = list(zip(edges, edges[1:] + [999.0], colors))
 picture = pya.Layout()
 picture.dbu = dbu
 cell = picture.create_cell("drop")
@@ -91,7 +95,7 @@ for index in reversed(range(len(bins))):
     cell.shapes(bin_layers[index]).insert(shown)
     covered += regions[index]
 for index, (low, high, color) in enumerate(bins):
-    label = f"{low:g}% to {high:g}%" if high < 999 else f"over {low:g}%"
+    label = f"{low:g} to {high:g}%" if high < 999 else f"over {low:g}%"
     x = int(die.right * 0.62) + index * int(die.width() * 0.06)
     cell.shapes(text_layer).insert(pya.Text(label, pya.Trans(x, int(die.top * 0.9))))
     cell.shapes(bin_layers[index]).insert(pya.Box(x, int(die.top * 0.92), x + 2 * size, int(die.top * 0.92) + 2 * size))
