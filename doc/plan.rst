@@ -772,10 +772,10 @@ path starts on M8.
      - 1.5 ohm/um
      - 0.2 mV
    * - rails to M5
-     - M1 and M2 followpins, 2.7 um at most to a strap, one cut a level
-       from M2 to M5
-     - 46 ohm a stack
-     - 0.3 mV; 1 to 2 mV beside a macro's halo, where the straps stop
+     - M1 and M2 followpins, 2.7 um at most to a strap, also at a row end
+       against a macro's halo, one cut a level from M2 to M5
+     - 46 ohm a stack, 28 ohm/um of rail
+     - 0.3 mV
 
 The stacks keep two rows of cuts, so that their M6 pads are 132 nm tall and
 take two of the 25 east-west tracks under an M8 strap. With eight rows the
@@ -791,6 +791,38 @@ straps that reached the mesh only through the core's M6) dropped 21.5% on
 VDD at sign-off, worst over lane 0's register files, with every supply pin
 joined. The floorplan check in CI traces both nets from their M9 pins and
 fails on any supply shape or macro or cell supply pin without a path.
+
+Rails at the macro halos
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row that ends against a macro's halo is fed from one side only, by the
+last core strap before the halo, and the register files' pin edges gather
+the macro clock buffers and the repeaters at their pins at just these row
+ends. The M1 and M2 rails together have about 28 ohm/um, so a row end
+4.6 um past the last strap puts 130 ohm of rail in series with the stack,
+against 38 ohm in the middle of a span, where two 2.7 um runs feed a point
+in parallel. On the release grid such a row end, at the macro clock buffer
+clk_macro_4 in lane 1's second channel, was the worst node of both rails,
+with 15.0 mV on VSS (run ir_base).
+
+Where a rail that ends against a west or east halo edge lies more than
+half the pitch (2.7 um) from a core strap of its net, a 0.312 um strap of
+that net therefore runs along the edge over the last sites of those rows,
+with copies of the core straps' via stacks to each rail and each M8 strap
+of its net. Above and below a macro the macro grid's halo is 0.54 um, half
+the row halo, so that the core straps also cross the outer rail of the last
+row there. Thirteen such straps, seven of them along register-file pin
+edges, bring every rail end within 2.3 um of a strap (5.6 um before), and
+sign-off measured 0.77% on VDD and 0.73% on VSS, against 1.32% and 2.15% on
+the release grid (run ir_grid, in the run record on the VSS drop beside the
+register-file halos).
+
+.. figure:: ../runs/drop_vss_after.png
+   :width: 560
+   :alt: static VSS drop with the halo edge straps
+
+   Static drop on VSS at the workload with the halo edge straps, the worst
+   node in each 2 um tile (run ir_grid).
 
 Clock tree
 ----------
