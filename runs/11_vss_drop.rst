@@ -131,12 +131,16 @@ east edge of lane 0's constant RAM.
 
 Setup lost about 24 ps, in the flow's report and at sign-off alike, on a
 path inside the scalar slot of lane 1 (x = 124 to 136 um, y = 62 to 66 um)
-that lies 5.8 um or more from the nearest new strap. Each half of the change
-alone also lowered the flow's figure: the edge straps alone gave +16.1 ps
-and +10.2 ps, the smaller grid halo alone +20.0 ps and +7.7 ps (flow runs
-only). We read this as placement moving with any change of the grid rather
-than as a cost of the straps, but it is not proven, and no other draw was
-tried. Setup is still met, with 18.2 ps against the release's 41.8 ps.
+that lies 5.8 um or more from the nearest new strap. Its cells sit within
+1.5 um of their places in the release, but in other sizes and thresholds:
+the release has the launch flop as SDFHx2, two more SLVT cells and one
+cell fewer on the path. Each half of the change alone also lowered the
+flow's figure: the edge straps alone gave +16.1 ps and +10.2 ps, the
+smaller grid halo alone +20.0 ps and +7.7 ps (flow runs only). We read
+this as the repair ending in another state whenever the grid changes,
+rather than as a cost of the straps' wires, but it is not proven, and no
+other draw was tried. Setup is still met, with 18.2 ps against the
+release's 41.8 ps.
 
 ``make check-routed`` passed on the new layout (floorplan check: passed),
 the supply lines included:
