@@ -276,6 +276,9 @@ proc via_stack {net_name box bottom_layers} {
       if {[$shape isVia]} {
         lassign [$shape getViaXY] via_x via_y
         set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
         if {$via_x >= $x0 && $via_x <= $x1 && $via_y >= $y0 && $via_y <= $y1
             && [[$via getBottomLayer] getName] in $bottom_layers} {
           lappend stack [list via $via [expr {$via_x - $x}] [expr {$via_y - $y}]]
