@@ -152,6 +152,8 @@ the supply lines included:
    ok   signals up to M7, supply straps on M1 M2 M5 M6 M8 M9
 
 The layout was built from commit fa4e4a8 on the synthesis of the release.
+At commit d42d599 ``make final THREADS=4`` writes the same floorplan
+database and reruns no later stage.
 Not run on it: a whole sign-off run, sign-off's grid, routing, DRC and LVS
 checks, the equivalence check of the final netlist, the scan shift
 simulation, the clock report, revision B and the hand-off views. The README,
