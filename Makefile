@@ -77,7 +77,7 @@ $(RESULTS)/1_synth.stamp: FORCE
 $(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
 $(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
+	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/clock.tcl,$(PNR_SETTINGS))
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE

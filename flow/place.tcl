@@ -36,6 +36,7 @@ puts "scan flops: $swapped swapped"
 # Cells sit at about 40% of the free core once the macros are out, so the density target leaves the placer room to
 # cluster each lane round its register files.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 # REPAIR
