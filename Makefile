@@ -251,9 +251,10 @@ metal-report-cases:
 	! python3 scripts/metal_report.py tests/cases/metal_base.def tests/cases/metal_moved.def > $(REPORTS)/metal_report_moved.log 2>&1
 	@grep "FAIL .*moved" $(REPORTS)/metal_report_moved.log
 
-# The layout of revision C against its own RTL.
-metal-equiv: $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/design.json
-	RTL_FILES="$(METAL_RTL_FILES)" $(EQUIV_CMD) $< $(METAL_RESULTS)/equiv > $(METAL_REPORTS)/equiv.log 2>&1 || { tail -20 $(METAL_REPORTS)/equiv.log; exit 1; }
+# The layout of revision C against its own RTL, with the patched copy's synthesis as the hints, since the reference's
+# internal names follow the patched RTL.
+metal-equiv: $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/1_synth.v
+	RTL_FILES="$(METAL_RTL_FILES)" SYNTH_REPORTS=$(METAL_REPORTS) $(EQUIV_CMD) $< $(METAL_RESULTS)/equiv > $(METAL_REPORTS)/equiv.log 2>&1 || { tail -20 $(METAL_REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(METAL_REPORTS)/equiv.log
 
 # Every run of revision C's bench, in the four-state simulator.

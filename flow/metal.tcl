@@ -214,12 +214,14 @@ foreach {gate type inputs output} $cone {
 # New nets take the cone's names. A net that gains or loses a pin is routed again, and so is each tie net that lets
 # a pin go.
 set changed {}
+set renamed {}
 set nets $anchors
 foreach {gate type inputs output} $cone {
   set inst [dict get $used $gate]
   if {$type eq "FLOP"} {
     dict set nets $output [pin_net $inst QN]
     puts "spare $gate [$inst getName] becomes the register $halt_register"
+    dict set renamed $halt_register [$inst getName]
     $inst rename $halt_register
   } else {
     set net [odb::dbNet_create $block $output]
@@ -234,6 +236,8 @@ foreach {gate type inputs output} $cone {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
       dict set changed [[$iterm getNet] getName] 1
+      # The spares' tie nets are kept from repair by dont_touch, which also bars this edit.
+      [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
     }
     $iterm connect [dict get $nets $signal]
@@ -256,6 +260,9 @@ foreach {gate type inputs output} $cone {
 }
 set left {}
 dict for {master insts} $spares {
+  if {[string match TIE* $master]} {
+    continue
+  }
   dict set left $master [llength [lmap inst $insts {expr {$inst in [dict values $used] ? [continue] : $inst}}]]
 }
 dict for {master count} $left {
@@ -308,6 +315,9 @@ close $file
 # NOTHING MOVED
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $renamed $name]} {
+    set name [dict get $renamed $name]
+  }
   if {![dict exists $base $name] ||
       [dict get $base $name] ne [list [master_of $inst] [$inst getLocation] [$inst getOrient]]} {
     error "instance $name was added, moved or resized"

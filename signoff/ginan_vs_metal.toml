@@ -14,7 +14,8 @@ gds = "build/ginan_vs_metal/metal.gds"
 start = "build/ginan_vs/6_final.def"
 keep = ["base_layers", "clock_tree", "outline", "pins"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision C is a metal-only change on the base's spare cells; the masks from V5 up are kept"
+except = ["spare_26_flop", "u_ring_node.u_registers.halt_q$_DFFE_PP_"]
+reason = "revision C is a metal-only change on the base's spare cells, so the masks from V5 up are kept; the spare flop spare_26_flop that holds HALT takes the RTL register's name so that the equivalence checker pairs it, and keeps its cell, place and clock net (flow/metal.tcl prints the spare it takes)"
 
 # MODES
 [[mode]]
