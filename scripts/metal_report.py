@@ -114,11 +114,11 @@ def main():
     used = [name for name in spares if name in rewired]
     print()
     print(f"spares: {len(spares)}, used {len(used)}")
-    for line in (line for log in options.logs for line in open(log) if line.startswith("spare")):
+    for line in (line for log in options.logs for line in open(log) if line.startswith("spare ")):
         print(f"  {line.rstrip()}")
     left = {}
     for name in spares:
-        if name not in used:
+        if name not in used and not base_cells[name][0].startswith("TIE"):
             left[base_cells[name][0]] = left.get(base_cells[name][0], 0) + 1
     print("spares left by type: " + ", ".join(f"{master} {count}" for master, count in sorted(left.items())))
     others = sorted(rewired - set(spares))
