@@ -296,7 +296,7 @@ check: $(RESULTS)/3_place.odb
 check-routed: $(RESULTS)/6_final.odb
 	DEF_IN=$(RESULTS)/6_final.def CHECK_STAGE=routed $(CHECK_CMD) scripts/check_floorplan.tcl
 
-# The check must reject a floorplan that breaks its rules.
+# The check must reject a floorplan that breaks its rules, a broken supply grid and a channel without spares.
 check-cases:
 	@mkdir -p $(REPORTS)
 	! DEF_IN=tests/cases/floorplan_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_cases.log 2>&1
@@ -304,6 +304,8 @@ check-cases:
 	! DEF_IN=tests/cases/grid_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_grid_cases.log 2>&1
 	@grep "FAIL supply: VDD .* instance pins without a path" $(REPORTS)/check_grid_cases.log
 	@grep "FAIL supply: VSS .* instance pins without a path" $(REPORTS)/check_grid_cases.log
+	! DEF_IN=tests/cases/spares_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_spares_cases.log 2>&1
+	@grep "FAIL spare reach: .* um of route from the nearest spare group, above 25 um" $(REPORTS)/check_spares_cases.log
 
 # CLOCK TREE FIGURES
 # Arrival, insertion delay and skew of both clocks on the routed layout, each corner timed in a session of its own.

@@ -583,6 +583,150 @@ if {[llength $bad]} {
   pass "17 scan chains, [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops on clk and [lindex $lengths 16] on ring_clk"
 }
 
+# SPARES
+# Spare cells are named spare_<group>_<type>. A spare flop must have SE on the scan_en tree, CLK on clk, D on a tie
+# cell and a place in a chain; a spare gate has every input on a tie cell and its output open.
+set spare_reach 25.0
+set spares {}
+set spare_groups {}
+set spare_cells {}
+set bad {}
+proc tie_driven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]}]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    continue
+  }
+  lappend spares $inst
+  dict set spare_groups $group 1
+  set name [$inst getName]
+  set cell [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+  dict incr spare_cells $cell
+  if {[string match SDFH* $cell]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![scan_enable_root $enable]} {
+      lappend bad "$name SE off scan_en"
+    }
+    if {[clock_port $inst] ne "clk"} {
+      lappend bad "$name CLK off clk"
+    }
+    if {![tie_driven [$inst findITerm D]]} {
+      lappend bad "$name D not on a tie cell"
+    }
+    if {![dict exists $chained $name]} {
+      lappend bad "$name in no chain"
+    }
+  } elseif {![string match TIE* $cell]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ![tie_driven $iterm]} {
+        lappend bad "$name/[[$iterm getMTerm] getName] not on a tie cell"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend bad "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
+    }
+  }
+}
+set contents [lmap {cell count} [lsort -stride 2 -index 0 $spare_cells] {format "%d %s" $count $cell}]
+if {![llength $spares]} {
+  fail "spares: no spare cells"
+} elseif {[llength $bad]} {
+  fail "spares: [llength $bad] faults: [lrange $bad 0 3]"
+} else {
+  pass "spares: [dict size $spare_groups] groups, [llength $spares] cells ([join $contents {, }]), inputs tied, outputs open, flops chained"
+}
+
+# Reach is the route distance from each standard cell to the nearest spare cell, by a breadth-first search on bins of
+# 1 um over the core with the macros as obstacles, since M2 to M5 cannot cross them. Halos only keep out cells, so
+# wires pass over them. The notch is outside.
+set columns [expr {int(ceil($core_x1 - $core_x0))}]
+set lines [expr {int(ceil($core_y1 - $core_y0))}]
+proc reach_bin {x y} {
+  global core_x0 core_y0 columns lines
+  set column [expr {min($columns - 1, max(0, int(floor($x - $core_x0))))}]
+  set line [expr {min($lines - 1, max(0, int(floor($y - $core_y0))))}]
+  return [expr {$line * $columns + $column}]
+}
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set bin [expr {$line * $columns + $column}]
+    set passable($bin) [expr {$core_x0 + $column + 0.5 < $notch_x || $core_y0 + $line + 0.5 < $notch_y}]
+    set distance($bin) -1
+  }
+}
+dict for {name inst} $macros {
+  lassign [box [$inst getBBox]] x0 y0 x1 y1
+  for {set y [expr {floor($y0 - $core_y0) + 0.5}]} {$y < $y1 - $core_y0} {set y [expr {$y + 1}]} {
+    for {set x [expr {floor($x0 - $core_x0) + 0.5}]} {$x < $x1 - $core_x0} {set x [expr {$x + 1}]} {
+      if {$y > $y0 - $core_y0 && $x > $x0 - $core_x0} {
+        set passable([reach_bin [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]]) 0
+      }
+    }
+  }
+}
+proc centre_of {inst} {
+  lassign [box [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set queue {}
+foreach inst $spares {
+  set bin [reach_bin {*}[centre_of $inst]]
+  if {$distance($bin) < 0} {
+    set distance($bin) 0
+    lappend queue $bin
+  }
+}
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set here [lindex $queue $head]
+  set column [expr {$here % $columns}]
+  set neighbours {}
+  if {$column > 0} { lappend neighbours [expr {$here - 1}] }
+  if {$column < $columns - 1} { lappend neighbours [expr {$here + 1}] }
+  if {$here >= $columns} { lappend neighbours [expr {$here - $columns}] }
+  if {$here < $columns * ($lines - 1)} { lappend neighbours [expr {$here + $columns}] }
+  foreach neighbour $neighbours {
+    if {$passable($neighbour) && $distance($neighbour) < 0} {
+      set distance($neighbour) [expr {$distance($here) + 1}]
+      lappend queue $neighbour
+    }
+  }
+}
+set worst {}
+set worst_distance -1
+set measured 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]
+      || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr measured
+  set away $distance([reach_bin {*}[centre_of $inst]])
+  if {$away < 0} {
+    set away inf
+  }
+  if {$worst eq {} || $away > $worst_distance} {
+    set worst $inst
+    set worst_distance $away
+  }
+}
+if {![llength $spares] || $worst eq {}} {
+  fail "spare reach: nothing to measure, [llength $spares] spare cells and $measured standard cells"
+} else {
+  set place [join [lmap value [centre_of $worst] {format %.1f $value}] {, }]
+  if {$worst_distance > $spare_reach} {
+    fail "spare reach: [$worst getName] at ($place) is [format %g $worst_distance] um of route from the nearest spare group, above [format %g $spare_reach] um"
+  } else {
+    pass "spare reach: $measured standard cells within [format %g $worst_distance] um of route of a spare group, farthest [$worst getName] at ($place)"
+  }
+}
+
 if {$failures} {
   puts "floorplan check: $failures failures"
   exit 1
