@@ -56,6 +56,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {slew cap fanout} > $reports/5_route_worst.txt
+restore_spares
 
 # FILL
 # Filler and decap cells go in before detailed routing, so that the router sees their rails.

@@ -96,3 +96,18 @@ proc report_flavour_share {} {
     puts [format "flavour %-2s %7d cells %5.1f%%" $flavour $count [expr {100.0 * $count / max(1, $total)}]]
   }
 }
+
+# SPARE CELLS
+# Repair may swap the threshold of a spare flop that drives a long net, as the last flop of a chain does to its
+# scan_out port. Every spare keeps the cell that it was made with, so any that changed goes back.
+proc restore_spares {} {
+  set restored {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [odb::dbStringProperty_find $inst spare_cell]
+    if {$cell ne "NULL" && [[$inst getMaster] getName] ne [$cell getValue]} {
+      lappend restored "[$inst getName] [[$inst getMaster] getName]"
+      $inst swapMaster [[ord::get_db] findMaster [$cell getValue]]
+    }
+  }
+  puts "spare cells restored: [llength $restored] [lrange $restored 0 4]"
+}

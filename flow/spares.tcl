@@ -343,6 +343,7 @@ foreach group $groups {
   set left [expr {$x - $group_width / 2}]
   dict for {type master} $masters {
     set inst [odb::dbInst_create $block $master spare_${index}_$type]
+    odb::dbStringProperty_create $inst spare_cell [$master getName]
     $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     set left [expr {$left + [microns [$master getWidth]]}]
