@@ -680,6 +680,148 @@ A corridor runs from the export port to the west leg's north edge, south
 of the notch and up the west leg, with room for repeaters and free tracks
 on M6 and M7 for the 132 export nets of revision B.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries groups of spare cells, so that a small
+functional change (revision C) can be made in metal alone by wiring spares
+into the logic. Release 1.0 has none, and any fix there needs new base
+masks. The RTL stays frozen. The layout flow creates the spares
+(``flow/spares.tcl``) after global placement and before scan stitching,
+and the existing detailed placement legalizes them with everything else.
+
+Reach
+~~~~~
+
+A metal-only change keeps every cell and the upper masks, so its nets route
+on M2 to M5. M6 and M7 carry the clock tree and the only east-west tracks
+over the register-file columns, and M8 and M9 the supply mesh. The macros
+obstruct M1 to M4 and M5 runs north-south, so no wire on M2 to M5 crosses a
+column from east to west, and a route from one channel to the next goes
+round the end of the column. A cell at (175, 150) in lane 0's east channel is 36 um
+in a straight line from a group behind the neighbouring pair of register
+files, but 76 um by route (design-review finding 15). Reach is therefore
+the route distance on M2 to M5 with the macros as obstacles. A halo only
+keeps cells out, and wires cross it.
+
+Every standard cell must lie within 25 um of route of a spare group. On M2
+to M5 a wire loads 0.15 to 0.19 fF/um, so 25 um adds about 4.5 fF, which
+costs an INVx1 about 29 ps at SS (6.4 ps/fF). That is small against the
+952 ps cycle, and an x1 output drives it well within the slew limit. At the
+76 um of the failing case the same wire is about 14 fF and 90 ps, and the
+detour takes tracks in two channels. The flow places groups for 20 um and
+keeps 5 um for legalization, which moved a group's cells by up to 4.6 um,
+and for the width of a group (4.2 um).
+
+Places
+~~~~~~
+
+Groups are placed by query from the floorplan, in three passes. Nothing
+goes into a macro halo or into revision B's export corridor, the two soft
+blockages that the floorplan keeps.
+
+- Channels. Stacked macros with the same west edge and orientation form a
+  column. Each column whose pins face east is paired with the nearest
+  column to its east whose pins face west, where they share some height
+  and nothing stands between. A gap up to 25 um wide is a channel and gets
+  a line of groups down its middle. In a channel of clear width w, a cell
+  beside the halo halfway between two groups is w/2 + s/2 away, so the
+  spacing s is at most 2 (20 - w/2) and never over 25 um. Lane 0's north
+  channels (12.8 um clear) get three groups each, lane 1's (22.6 um) four
+  each, and the pocket where the two instruction banks face each other
+  one.
+- Open logic. A staggered grid covers the rest: lines 20 um apart, points
+  40 um apart along a line, every other line shifted by 20 um, so that the
+  diamonds of 20 um route distance round the points tile the area. A point
+  takes a group if any row in its diamond is still more than 20 um of route
+  from a group. A point in a halo or the corridor moves to the nearest free
+  row within 10 um.
+- Gaps. A row still out of reach gets a group at the nearest free row by
+  route. Rows in the corridor band over lane 1's columns are up to 22 um
+  from the nearest channel corner, which is within the limit.
+
+The floorplan check measures the reach on the placed and the routed layout
+by a breadth-first search on 1 um bins over the core and fails above
+25 um.
+
+Contents
+~~~~~~~~
+
+A group holds x1 cells that the kit has. ASAP7 has no multiplexer, so an
+AOI22 with one INV stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - connection
+   * - SDFHx1
+     - 1
+     - D on the tie cell, SE on scan_en, CLK on clk, SI and QN in a chain
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - inputs on the tie cell, output open
+   * - INVx1
+     - 2
+     - input on the tie cell, output open
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - inputs on the tie cell, output open
+   * - BUFx2
+     - 1
+     - input on the tie cell, output open; the smallest buffer the flow may
+       use, for slew repair of the change
+   * - TIELOx1
+     - 1
+     - holds the group's 18 inputs low
+
+All are RVT. A spare sits idle for the life of the part, so its leakage
+counts, and RVT leaks least of the three flavours. It is also the flavour
+of three quarters of the logic, and the implant is a base mask, so a
+metal-only change could not swap it later. DONT_USE takes out only the
+x1p and xp sizes and DFFHQx4, so every cell of the group is allowed. The
+spares add no SLVT cell, and the SLVT share stays under 10%.
+
+A spare flip-flop with every input tied would load its D in shift and stop
+its chain (design-review finding 17). Its D alone is tied: SE is on
+scan_en, it is stitched into a chain like every other flop, and its CLK is
+on the ungated core clock before the tree is built, so that it becomes a
+sink of the tree. Revision C then changes neither the chains nor the tree.
+The spares carry no dont_touch, because that stops the tree builder. Repair
+gives every load of a tie cell a tie cell of its own, which would add a
+dozen cells to a group, so each group's tie net, not its cells, is
+dont_touch. The repairs at placement and after the clock tree leave the
+spares as they are. Repair on global routes swapped one spare flop to SLVT,
+the last flop of a chain, which drives scan_out[9] across the die. Each
+spare therefore records the cell that it was made with, and the route stage
+swaps any that changed back before fill and detailed routing. That path
+keeps 54.8 ps of setup slack in RVT.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The flow of commit a5897f6 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - groups
+     - 72: 26 in channels, 32 on the grid, 14 in gaps
+   * - spare cells
+     - 720, 1.2% of the 62,052 placed standard cells
+   * - spare area
+     - 80.8 um2, 0.9% of the 9,136 um2 of standard cells, 0.2 points of
+       utilization
+   * - largest route distance from a cell to a group
+     - 19 um placed and routed, at (162.7, 80.9) below lane 0's columns
+   * - scan chains on clk
+     - 601 to 603 flip-flops, against 597 to 599 without spares
+
 Power plan
 ----------
 
