@@ -108,17 +108,22 @@ foreach row [$block getRows] {
   }
 }
 
-# The export corridor is the floorplan's pair of soft blockages. Cells may stand there, spares may not.
+# The export corridor is the floorplan's pair of soft blockages. Cells may stand there, spares may not. A group's
+# place keeps half its width and a margin for legalization from the corridor, because the legalizer does not see a
+# soft blockage.
 set corridor {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     lappend corridor [box_of [$blockage getBBox]]
   }
 }
+set corridor_margin 1.5
 proc in_corridor {x y} {
-  foreach area $::corridor {
+  global corridor group_width corridor_margin
+  foreach area $corridor {
     lassign $area x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    if {$x > $x0 - $group_width / 2 - $corridor_margin && $x < $x1 + $group_width / 2 + $corridor_margin
+        && $y > $y0 - $corridor_margin && $y < $y1 + $corridor_margin} {
       return 1
     }
   }

@@ -585,12 +585,19 @@ if {[llength $bad]} {
 
 # SPARES
 # Spare cells are named spare_<group>_<type>. A spare flop must have SE on the scan_en tree, CLK on clk, D on a tie
-# cell and a place in a chain; a spare gate has every input on a tie cell and its output open.
+# cell and a place in a chain; a spare gate has every input on a tie cell and its output open. No spare may stand in
+# the export corridor, the soft blockages of the floorplan.
 set spare_reach 25.0
 set spares {}
 set spare_groups {}
 set spare_cells {}
 set bad {}
+set corridor {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend corridor [box [$blockage getBBox]]
+  }
+}
 proc tie_driven {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -608,6 +615,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set cell [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
   dict incr spare_cells $cell
+  foreach area $corridor {
+    if {[overlaps [box [$inst getBBox]] $area]} {
+      lappend bad "$name in the corridor"
+      break
+    }
+  }
   if {[string match SDFH* $cell]} {
     set enable [[$inst findITerm SE] getNet]
     if {$enable eq "NULL" || ![scan_enable_root $enable]} {
@@ -639,7 +652,7 @@ if {![llength $spares]} {
 } elseif {[llength $bad]} {
   fail "spares: [llength $bad] faults: [lrange $bad 0 3]"
 } else {
-  pass "spares: [dict size $spare_groups] groups, [llength $spares] cells ([join $contents {, }]), inputs tied, outputs open, flops chained"
+  pass "spares: [dict size $spare_groups] groups, [llength $spares] cells ([join $contents {, }]), inputs tied, outputs open, flops chained, none in the corridor"
 }
 
 # Reach is the route distance from each standard cell to the nearest spare cell, by a breadth-first search on bins of
