@@ -718,7 +718,9 @@ Places
 
 Groups are placed by query from the floorplan, in three passes. Nothing
 goes into a macro halo or into revision B's export corridor, the two soft
-blockages that the floorplan keeps.
+blockages that the floorplan keeps. The legalizer does not see a soft
+blockage, so a group's place keeps half the group's width and 1.5 um from
+the corridor.
 
 - Channels. Stacked macros with the same west edge and orientation form a
   column. Each column whose pins face east is paired with the nearest
@@ -737,8 +739,9 @@ blockages that the floorplan keeps.
   from a group. A point in a halo or the corridor moves to the nearest free
   row within 10 um.
 - Gaps. A row still out of reach gets a group at the nearest free row by
-  route. Rows in the corridor band over lane 1's columns are up to 22 um
-  from the nearest channel corner, which is within the limit.
+  route. Rows in the corridor band over lane 1's columns are up to 24 um
+  from the nearest place left to a group, at the top corners of the
+  channels below, which is within the limit.
 
 The floorplan check measures the reach on the placed and the routed layout
 by a breadth-first search on 1 um bins over the core and fails above
@@ -793,16 +796,18 @@ The spares carry no dont_touch, because that stops the tree builder. Repair
 gives every load of a tie cell a tie cell of its own, which would add a
 dozen cells to a group, so each group's tie net, not its cells, is
 dont_touch. The repairs at placement and after the clock tree leave the
-spares as they are. Repair on global routes swapped one spare flop to SLVT,
-the last flop of a chain, which drives scan_out[9] across the die. Each
-spare therefore records the cell that it was made with, and the route stage
-swaps any that changed back before fill and detailed routing. That path
-keeps 54.8 ps of setup slack in RVT.
+spares as they are, and the fix stage on the layout of commit a5897f6
+changed no instance. Repair on global routes swapped the
+threshold of one spare flop, the last flop of a chain, which drives
+scan_out[9] across the die. Each spare therefore records the cell that it
+was made with, and the route stage swaps any that changed back before fill
+and detailed routing. That path keeps 185.9 ps of setup slack in RVT on the
+final extraction.
 
 Count and cost
 ~~~~~~~~~~~~~~
 
-The flow of commit a5897f6 gives:
+The flow of commit b9bb315 gives:
 
 .. list-table::
    :header-rows: 1
@@ -811,14 +816,15 @@ The flow of commit a5897f6 gives:
    * - figure
      - value
    * - groups
-     - 72: 26 in channels, 32 on the grid, 14 in gaps
+     - 76: 26 in channels, 30 on the grid, 20 in gaps
    * - spare cells
-     - 720, 1.2% of the 62,052 placed standard cells
+     - 760, 1.2% of the 62,084 placed standard cells
    * - spare area
-     - 80.8 um2, 0.9% of the 9,136 um2 of standard cells, 0.2 points of
+     - 85.3 um2, 0.9% of the 9,133 um2 of standard cells, 0.2 points of
        utilization
    * - largest route distance from a cell to a group
-     - 19 um placed and routed, at (162.7, 80.9) below lane 0's columns
+     - 19 um placed, at (160.7, 82.5) below lane 0's columns, and 20 um
+       routed, at (242.4, 77.4) in the corridor band
    * - scan chains on clk
      - 601 to 603 flip-flops, against 597 to 599 without spares
 
