@@ -3,12 +3,13 @@ Ginan-VS integration notes
 
 ``ginan_vs`` is a hard block of the GPU, placed twice. Both instances use
 one GDS and one set of views, because the register ring addresses its nodes
-by position and no strap pin tells them apart. We deliver the block in two
-revisions that differ only in the export port. The base keeps the export
-pins on the east edge of the south leg. Revision B moves them to the north
-edge of the west leg and tightens the export and attribute budgets, for a
-top in which the primitive assembler has moved. The ports, their protocols
-and the registers are specified in ``doc/interface.rst``.
+by position and no strap pin tells them apart. We deliver the block in
+three revisions. The base keeps the export pins on the east edge of the
+south leg. Revision B moves them to the north edge of the west leg and
+tightens the export and attribute budgets, for a top in which the primitive
+assembler has moved. Revision C is the base with HALT added to CONTROL in
+metal alone, on the base's spare cells. The ports, their protocols and the
+registers are specified in ``doc/interface.rst``.
 
 Outline
 -------
@@ -377,6 +378,10 @@ must not be mixed with the other's.
      - ``build/ginan_vs/handoff/revision_b``, constraints
        ``ginan_vs_func_eco.sdc`` and ``ginan_vs_shift_eco.sdc``
      - with the primitive assembler north of the west leg
+   * - C
+     - ``build/ginan_vs/handoff/revision_c``, constraints
+       ``ginan_vs_func.sdc`` and ``ginan_vs_shift.sdc``
+     - as the base, with HALT in CONTROL
 
 Each folder holds the GDS, the abstract LEF, the three Liberty views, the
 netlist, the SPEF and the constraints of both modes. Revision B keeps the
@@ -396,3 +401,53 @@ with the flow's own extraction, gave a worst setup slack of +21.4 ps at SS
 and a worst hold slack of +12.9 ps at FF in mode func. Revision B has 33
 such nets and gave +17.9 ps and +12.9 ps in mode func_eco. Sign-off's own
 extraction gives the figures of the README.
+
+Spare cells and revision C
+--------------------------
+
+From release 1.1 the base carries 76 groups of spare cells for changes in
+metal alone, 760 RVT cells in all (1.2% of the placed standard cells,
+85.3 um2). Every standard cell lies within 25 um of route on M2 to M5 of a
+group, which the floorplan check measures on each layout. Groups run down
+every channel between facing register-file columns and the pocket between
+the instruction banks, and a grid covers the open logic, clear of the
+macro halos and revision B's export corridor. ``doc/plan.rst`` derives
+their places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - cell (RVT)
+     - count
+     - as delivered
+   * - SDFHx1
+     - 76
+     - D tied low, SE on scan_en, CLK on the core clock tree, in a scan
+       chain
+   * - NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, BUFx2
+     - 76 each
+     - inputs tied low, output open
+   * - INVx1
+     - 152
+     - inputs tied low, output open
+   * - TIELOx1
+     - 76
+     - one a group, holding its 18 inputs
+
+The spare flops lengthen the scan chains to 601 to 603 flops on clk, and
+the chain on ring_clk keeps its 145. A top's test program must use the
+chain lengths of the revision it tests.
+
+Revision C uses nine spares near the ring node (two NAND2, two INV, one
+each of NOR2, AOI21, OAI21, AOI22 and the flop) and moves two pins of base
+cells to new nets. It changes M1 to M5 and the vias V1 to V4 only. V5 to M9,
+every cell and its place, the clock tree, the scan chains, the pins and the
+abstract's outline are the base's, so its abstract matches the base's,
+while its GDS, netlist, SPEF and timing views are its own. Revision C's ECO report
+(``make metal-report``, runs/12_revision_c.rst) lists the spares used and
+left.
+
+Revision B is not rebuilt on revision C in this release. Revision B leaves
+the spares and the CONTROL logic as the base has them, so the same
+metal-only stage would apply to its routed database on its own.

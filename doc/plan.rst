@@ -1039,6 +1039,85 @@ the 952 ps period with 55% outside. A flip-flop that moves far from its
 frozen leaf buffer breaks the clock slew limit, so flip-flops move only
 within their leaf cluster.
 
+Revision C
+----------
+
+Revision C adds HALT to CONTROL (``doc/interface.rst``) in metal alone, on
+the base's spare cells. Its RTL, testbench and model changes are patches in
+``eco/revision_c/`` that ``make metal-src`` applies to a copy in
+``build/ginan_vs_metal/src``. The copy's synthesis is the reference of the
+equivalence check and is not laid out.
+
+The change is counted against the base netlist's own nets. CONTROL's write
+enable and the 0x01 decode survive synthesis as nets: the write enable
+drives RUN's next-state gate, and the decode drives the write enable's
+gate. HALT then needs one flip-flop and eight gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - gate
+     - cell
+     - function
+   * - halt_select
+     - AOI22
+     - with halt_next, HALT's next state: written bit 1 on a CONTROL
+       write, else HALT, low in reset
+   * - halt_next
+     - NOR2
+     - the reset term
+   * - halt_flop
+     - SDFH
+     - HALT, a spare flop on its chain and clock
+   * - halt_invert
+     - INV
+     - HALT from the flop's QN
+   * - stack_event
+     - NAND2
+     - overflow or underflow from the status pipe's QN outputs
+   * - run_hold
+     - AOI21
+     - RUN and not (HALT and a stack event), into RUN's next-state gate in
+       place of RUN
+   * - read_select
+     - NAND2
+     - the 0x01 decode of a performed access
+   * - read_halt, read_value
+     - OAI21, INV
+     - bit 1 of the read value with HALT at 0x01, into the read data
+       register's next-state gate in place of the old value
+
+That is two NAND2, two INV, one each of NOR2, AOI21, OAI21 and AOI22, and
+the flop, so two groups serve it. Two pins of base cells move to new nets.
+
+The metal-only stage runs on the base's routed database. ``flow/metal.tcl``
+finds the nets above from the CONTROL registers (and fails if the base's
+logic around them is not the one the change was mapped on), takes the
+nearest free spares of each type, rewires them and the two base pins, and
+takes up the wiring of every net that gains or loses a pin. It refuses a
+net whose base wiring reaches above M5, so that the masks from V5 up stay
+as they are. The router moves neighbouring wires and clock trunks on a
+routed database (design-review finding 14), so ``flow/metal_route.tcl``
+routes the changed nets on M2 to M5 in a scratch session from the DEF, in
+which every other net is special with its wires as fixed shapes, and
+``scripts/splice_def.py`` puts their wiring into the edited DEF.
+``flow/metal_final.tcl`` reads the result and extracts it. Every cell, fill
+and tie cell stays in place, so timing can only be mended with spare
+buffers, and the stage reports the timing of every path through the
+changed nets.
+
+The spare flop that holds HALT takes the name of the RTL's register,
+because the equivalence checker pairs the new register by name. Its cell,
+place and clock net stay as they are. ``signoff/ginan_vs_metal.toml``
+holds a [frozen] table on the base's DEF that keeps base_layers,
+clock_tree, outline and pins and the masks V5 to M9, with that one name
+listed as its exception.
+
+Revision B is not rebuilt on revision C in this release. It would take the
+same stage on its own routed database, since the ECO leaves the spares and
+the CONTROL logic as they are.
+
 Sign-off
 --------
 

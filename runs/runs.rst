@@ -135,3 +135,12 @@ the first column.
      - 0
      - 0
      - 24,390
+   * - 11_vss_drop
+     - fa4e4a8
+     - GDS, sign-off power, ir and slack only
+     - +18.2
+     - 0
+     - +11.7
+     - 0
+     - 0 router
+     - 24,206

@@ -12,7 +12,25 @@ VIA_LAYER = re.compile(r"^via(\d)_?\d", re.IGNORECASE)
 # WIRING
 # Each net's wiring, piece by piece, by layer: a piece is one layer's path, and a via at its end counts on its cut
 # layer. Special nets (the supply grid) are read the same way.
-def wiring(path):
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def length(piece):
+    """Length of a piece's path in database units, from its points; a RECT patch has four numbers and is skipped."""
+    total = 0
+    last = None
+    for x, y in POINT.findall(piece):
+        if last is not None:
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            total += abs(x - last[0]) + abs(y - last[1])
+        else:
+            x, y = int(x), int(y)
+        last = (x, y)
+    return total
+
+
+def wiring(path, lengths=None):
     layers = {}
     section = None
     statement = []
@@ -52,6 +70,8 @@ def wiring(path):
                     if via:
                         layers.setdefault(f"V{via.group(1)}", set()).add((name, piece))
                 layers.setdefault(layer, set()).add((name, piece))
+                if lengths is not None:
+                    lengths[name] = lengths.get(name, 0) + length(piece)
     return layers
 
 
@@ -128,7 +148,8 @@ def main():
     changed_nets = sorted(name for name in set(base_nets) | set(metal_nets)
                           if base_nets.get(name) != metal_nets.get(name))
     base_wiring = wiring(options.base)
-    metal_wiring = wiring(options.metal)
+    lengths = {}
+    metal_wiring = wiring(options.metal, lengths)
     rerouted = set()
     print()
     print(f"nets with other pins: {len(changed_nets)}")
@@ -141,6 +162,14 @@ def main():
         rerouted |= {name for name, _ in difference}
         print(f"{layer:<6} {len(after):>8} {len(difference):>8}  {'changed' if difference else 'kept'}")
     print(f"nets rerouted: {len(rerouted)}")
+
+    # Route length of each net of a used spare: the distance, by route, to the logic that the spare serves.
+    print()
+    print("routed length of the used spares' nets")
+    for name in used:
+        nets = sorted(net for net, connections in metal_nets.items() if any(cell == name for cell, _ in connections))
+        for net in nets:
+            print(f"  {name:<28} {net:<24} {lengths.get(net, 0) / 1000.0:7.1f} um")
 
     # CLOCK TREE
     differences = [net for net in base_clocks | metal_clocks if base_nets.get(net) != metal_nets.get(net)]
