@@ -445,12 +445,16 @@ path-groups-cases:
 	@grep "^FAIL 2 unconstrained endpoints" $(REPORTS)/path_groups_cases.log
 
 # SIGN-OFF
-# Builds both revisions to GDS, runs the project's own checks on them, then each whole sign-off run, one after the
-# other. One line an item, and a pass/fail count at the end.
+# Builds the three revisions to GDS, runs the project's own checks on them, then each whole sign-off run,
+# SIGNOFF_SIDE_BY_SIDE at a time, with SIGNOFF_FLAGS (such as --release) given to each. One line an item, and a
+# pass/fail count at the end.
 SIGNOFF_JOBS ?= 5
+SIGNOFF_SIDE_BY_SIDE ?= 1
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SIDE_BY_SIDE=$(SIGNOFF_SIDE_BY_SIDE) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  scripts/signoff_all.sh
 
 clean:
 	rm -rf $(RESULTS)
