@@ -64,10 +64,12 @@ item clock-FF flow - "^clock report FF" make clock-report-FF
 item floorplan flow - "^(ok +utilization|floorplan check)" make check
 item floorplan-routed flow - "^(ok +utilization|floorplan check)" make check-routed
 item eco-report eco - "^(any |clock tree|ECO REPORT)" make eco-report
+item equiv flow - "Verdict: [A-Z ]+" make equiv
+item eco-equiv eco - "Verdict: [A-Z ]+" make eco-equiv
 item scan-shift-metal metal - "^[0-9]+ passed, [0-9]+ failed" \
   make scan-shift SCAN_NETLIST="$METAL/metal.v" SCAN_LOG="$METAL/reports/scan_shift.log"
 item metal-report metal - "^(spares: |nets rerouted|METAL REPORT)" make metal-report
-item metal-equiv metal - "EQUIVALENT|NOT EQUIVALENT" make metal-equiv
+item metal-equiv metal - "Verdict: [A-Z ]+" make metal-equiv
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
