@@ -426,6 +426,8 @@ clock-report-cases:
 # PATH GROUPS
 # The five worst pairs of start and end modules, setup at SS and hold at FF, each corner timed in a session of its
 # own on sign-off's extraction of the routed layout, which the fix stage reads too.
+# PATH_SCAN_EN=held keeps scan_en at 0 as sign-off's mode func does; the flow's reading leaves it free.
+PATH_SCAN_EN ?= free
 .PHONY: path-groups path-groups-SS path-groups-FF path-groups-cases
 path-groups: path-groups-SS path-groups-FF
 
@@ -433,7 +435,8 @@ $(FIX_RC)/parasitics/FF.spef: $(FIX_RC)/parasitics/SS.spef ;
 
 path-groups-SS path-groups-FF: path-groups-%: $(RESULTS)/6_final.def $(FIX_RC)/parasitics/%.spef scripts/path_groups.tcl
 	@mkdir -p $(REPORTS)
-	DEF_IN=$(RESULTS)/6_final.def SPEF_IN=$(FIX_RC)/parasitics/$*.spef PATH_CORNER=$* $(CHECK_CMD) scripts/path_groups.tcl \
+	DEF_IN=$(RESULTS)/6_final.def SPEF_IN=$(FIX_RC)/parasitics/$*.spef PATH_CORNER=$* PATH_SCAN_EN=$(PATH_SCAN_EN) \
+	  $(CHECK_CMD) scripts/path_groups.tcl \
 	  > $(REPORTS)/path_groups_$*.log 2>&1 || { grep -E "^(FAIL|path groups)" $(REPORTS)/path_groups_$*.log; exit 1; }
 	@sed -n '/^path groups/,$$p' $(REPORTS)/path_groups_$*.log
 

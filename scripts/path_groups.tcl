@@ -38,12 +38,17 @@ read_spef $::env(SPEF_IN)
 
 # CONSTRAINTS
 # Read as the flow reads them after the clock tree: port budgets from the built tree, scan_en left free and timed
-# for hold alone.
+# for hold alone. With PATH_SCAN_EN=held the SDC's case analysis stays, as in sign-off's functional mode, so that
+# the scan links between flops drop out of the hold groups.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach port [get_ports -quiet scan_en] {
-  unset_case_analysis $port
-  set_false_path -setup -from $port
+if {[info exists ::env(PATH_SCAN_EN)] && $::env(PATH_SCAN_EN) eq "held"} {
+  puts "scan_en held by the constraints' case analysis"
+} else {
+  foreach port [get_ports -quiet scan_en] {
+    unset_case_analysis $port
+    set_false_path -setup -from $port
+  }
 }
 set_propagated_clock [all_clocks]
 
