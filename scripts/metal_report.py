@@ -133,7 +133,8 @@ def main():
                if base_pin_nets.get((cell, pin)) != metal_pin_nets.get((cell, pin))}
     used = [name for name in spares if name in rewired]
     print()
-    print(f"spares: {len(spares)}, used {len(used)}")
+    ties = [name for name in spares if base_cells[name][0].startswith("TIE")]
+    print(f"spares: {len(spares) - len(ties)} and {len(ties)} tie cells, used {len(used)}")
     for line in (line for log in options.logs for line in open(log) if line.startswith("spare ")):
         print(f"  {line.rstrip()}")
     left = {}
