@@ -3,33 +3,33 @@ ginan_vs,bench_cycles,1277
 ginan_vs,bench_steady_from_ns,351.8
 ginan_vs,bench_steady_to_ns,1112.4
 ginan_vs,bench_vertex_cycles_per_bundle,1
-ginan_vs,cell_area_um2,9478.66
+ginan_vs,cell_area_um2,9572.94
 ginan_vs,core_area_um2,48708.9
 ginan_vs,die_area_um2,49726
 ginan_vs,excepted_endpoints,132
 ginan_vs,exceptions,20
-ginan_vs,hold_slack_ns,0.009275
+ginan_vs,hold_slack_ns,0.01308
 ginan_vs,max_delays_ns,10.952
 ginan_vs,period_ns,0.952
-ginan_vs,power_mw,177.666
-ginan_vs,setup_slack_ns,0.04523
+ginan_vs,power_mw,177.615
+ginan_vs,setup_slack_ns,0.036163
 ginan_vs,synth_cells,56913
-ginan_vs,timed_endpoints,49048
-ginan_vs,wire_length_um,741815
+ginan_vs,timed_endpoints,49200
+ginan_vs,wire_length_um,742129
 ginan_vs-eco,bench_cycles,1277
 ginan_vs-eco,bench_steady_from_ns,351.8
 ginan_vs-eco,bench_steady_to_ns,1112.4
 ginan_vs-eco,bench_vertex_cycles_per_bundle,1
-ginan_vs-eco,cell_area_um2,9577.94
+ginan_vs-eco,cell_area_um2,9685.63
 ginan_vs-eco,core_area_um2,48708.9
 ginan_vs-eco,die_area_um2,49726
 ginan_vs-eco,excepted_endpoints,132
 ginan_vs-eco,exceptions,20
-ginan_vs-eco,hold_slack_ns,0.012325
+ginan_vs-eco,hold_slack_ns,0.013081
 ginan_vs-eco,max_delays_ns,10.952
 ginan_vs-eco,period_ns,0.952
-ginan_vs-eco,power_mw,178.575
-ginan_vs-eco,setup_slack_ns,0.041119
+ginan_vs-eco,power_mw,178.627
+ginan_vs-eco,setup_slack_ns,0.035839
 ginan_vs-eco,synth_cells,56913
-ginan_vs-eco,timed_endpoints,49048
-ginan_vs-eco,wire_length_um,785559
+ginan_vs-eco,timed_endpoints,49200
+ginan_vs-eco,wire_length_um,786049

@@ -1,0 +1,388 @@
+Release 1.1: spare cells, the VSS fix and revision C
+=====================================================
+
+The base was rebuilt with the halo straps of run 11 and 76 groups of spare
+cells, revision B was rebuilt on it, and revision C was made on it in metal
+alone. The layouts of this record were built in the working build folder
+from the flow of commit 48cac1b. Revision C's layout needs only its RTL
+patch, which is in that commit; its bench and model patches came with
+commit c7b12fc, before its sign-off run. Each revision had a whole sign-off
+run with ``--record``. The release runs from a clean checkout are at the
+end.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` placed 76 groups of ten RVT cells (SDFHx1, NAND2x1,
+NOR2x1, two INVx1, AOI21x1, OAI21x1, AOI22x1, BUFx2 and a TIELOx1): 26 in
+lines down the channels between register-file columns, 30 on the grid over
+the open logic and 20 where rows were still out of reach. They are 760
+cells, 1.2% of the placed standard cells, and 85.3 um2. The floorplan check
+on the placed and on the routed layout:
+
+.. code-block:: text
+
+   ok   17 scan chains, 601 to 603 flops on clk and 145 on ring_clk
+   ok   spares: 76 groups, 760 cells (76 AOI21x1, 76 AOI22x1, 76 BUFx2, 152 INVx1, 76 NAND2x1, 76 NOR2x1,
+        76 OAI21x1, 76 SDFHx1, 76 TIELOx1), inputs tied, outputs open, flops chained, none in the corridor
+   ok   spare reach: 65458 standard cells within 19 um of route of a spare group, farthest _064659_ at (118.1, 34.4)
+   floorplan check: passed
+
+``make check-cases`` shows the reach check failing on a floorplan whose
+east channel has no spares:
+
+.. code-block:: text
+
+   FAIL spare reach: u_east at (67.6, 20.4) is 63 um of route from the nearest spare group, above 25 um
+
+The scan shift simulation passed through all 17 chains of the base's and of
+revision C's final netlists (18 passed, 0 failed each). The count is 1.2%
+rather than about 1%, because the places aim at 20 um and keep 5 um of the
+25 um for legalization and the width of a group.
+
+Two settings keep the spares through the flow without dont_touch on their
+cells. Each group's tie net is dont_touch, since repair otherwise gives
+every tie load a tie cell of its own (864 more cells). Repair on the final
+global routes changed the threshold of the spare flop that ends chain 9,
+so the routing stage puts every spare back to its own cell before fill.
+
+Base
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - figure
+     - run 10 (4b87cbf)
+     - this run (48cac1b)
+   * - setup at SS, func
+     - +41.8 ps
+     - +36.2 ps
+   * - hold at FF
+     - +12.3 ps
+     - +13.1 ps
+   * - static drop, VDD and VSS
+     - 1.32%, 2.15%
+     - 0.73%, 0.60%
+   * - power at the workload
+     - 177.7 mW
+     - 177.6 mW
+   * - standard-cell area
+     - 9,478.7 um2
+     - 9,572.9 um2
+   * - SLVT share, utilization routed
+     - 8.7%, 62.7%
+     - 7.4%, 62.9%
+   * - clk insertion and skew, SS and FF
+     - 359.3/32.7, 196.2/21.9 ps
+     - 338.0/34.7, 185.9/28.4 ps
+   * - mutants, coverage of lines and branches
+     - 28 of 30, 98.7%, 97.9%
+     - 28 of 30, 98.7%, 98.1%
+
+The whole run with ``--record`` gave SIGNOFF PASS (28 passed, the record
+written rather than compared). The worst VDD node is now rebuffer7066 at
+(68.8, 120.2) um and the worst VSS node _076745_ at (74.2, 119.9) um, both
+in lane 0's logic north of the constant RAM, away from any halo.
+
+Worst path groups
+~~~~~~~~~~~~~~~~~
+
+``make path-groups`` on the base's layout with sign-off's extraction of the
+record run. A group is a pair of start and end modules; "near" counts its
+endpoints within 50 ps of its worst. Skew is the launch clock's latency
+less the capture clock's, before and after pessimism removal.
+
+Setup at SS (24,628 endpoints in 560 groups):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 6 8 14 30
+
+   * - group
+     - worst, ps
+     - near
+     - levels
+     - skew, ps
+     - what limits it
+   * - lane 1 vec4 second component
+     - +35.9
+     - 14
+     - 15
+     - +41.3, +11.0
+     - E3 leading-zero count into the normalizing shift (AO32 chain, AND4),
+       841 ps of cells against 6 ps of wire
+   * - lane 0 scalar slot
+     - +40.6
+     - 81
+     - 14
+     - +58.9, +21.9
+     - the square-root digits into E3's value (four full adders, AO32),
+       late launch
+   * - lane 0 vec4 first component
+     - +41.0
+     - 12
+     - 26
+     - +59.0, +10.0
+     - E2 carry-lookahead propagate into E3's leading-zero count (eleven
+       AND3)
+   * - lane 1 vec4 first component
+     - +43.5
+     - 8
+     - 20
+     - +50.6, +4.1
+     - the same stage as the line above, in OA331 and AO21
+   * - lane 0 vec4 second component
+     - +45.7
+     - 14
+     - 18
+     - +59.6, +11.2
+     - E2 generate into E3's leading-zero count
+
+Every group is logic inside one execute stage, with cell delay over 98% of
+the path and no macro or port on it. Each launch runs 41 to 60 ps behind its
+capture before pessimism removal and 4 to 22 ps after, since launch and
+capture share most of the tree. The scalar slot's path of release 1.0
+(e1_index to e2_linear_sum) is now second in its lane at +40.6 ps.
+
+Hold at FF (24,594 endpoints in 517 groups, scan_en held at 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 14 28
+
+   * - group
+     - worst, ps
+     - near
+     - skew, ps
+     - what limits it
+   * - lane 0 vec4 second component
+     - +13.1
+     - 703
+     - -28.5, -11.3
+     - QN to the next flop's SI, no logic
+   * - lane 0 vec4 first component
+     - +13.6
+     - 714
+     - -29.6, -9.4
+     - the same
+   * - lane 1 scalar slot
+     - +13.7
+     - 449
+     - -26.0, -2.4
+     - the same
+   * - lane 0 (constant data)
+     - +13.7
+     - 754
+     - -32.4, -8.7
+     - the same
+   * - lane 0 into lane 1's write pipe
+     - +13.9
+     - 52
+     - -33.6, -9.6
+     - the same, between lanes
+
+The kit's scan flop checks SI against the clock whatever SE holds, so the
+chain links, a flop's QN wired straight to the next SI with 30 to 38 ps of
+cell delay, set hold in every group. Repair's hold margin keeps each at
++13 to +14 ps, and thousands of links sit within 50 ps of the worst.
+
+Revision B
+----------
+
+``make eco`` on the new base added 231 repeaters, moved the 131 export
+pins and their port buffers, and went through the fix stage with nothing
+left to repair. The ECO report:
+
+.. code-block:: text
+
+   base build/ginan_vs/6_final.def: 73320 instances without fill
+   eco  build/ginan_vs_eco/eco.def: 73920 instances without fill
+
+   change      instances    share
+   added             640    0.87%
+   removed            40    0.05%
+   resized           283    0.39%
+   moved             213    0.29%
+   any              1051    1.43%
+   largest move 417.47 um
+
+   clock tree: 639 nets, 11124 connections, 10453 cells; 0 differences
+   pins changed: 131, of them 131 allowed to move
+   ECO REPORT PASS
+
+The spares are part of the base, and the ECO left all 760 in place. The
+equivalence checker proved revision B's netlist equal to the RTL.
+
+Revision C
+----------
+
+The change adds CONTROL bit 1 HALT (``doc/interface.rst``, ``doc/plan.rst``
+section Revision C). The RTL patch adds one register and its gates to
+``control_registers.sv``; synthesis of the patched copy gave 56,922 cells
+against the base's 56,913. Against the base netlist's own nets the change
+is one flip-flop and eight gates, and two pins of base cells move.
+
+The metal-only stage (``make metal``) took about a minute. Its ECO report
+(``make metal-report``, scripts/metal_report.py, against the base's DEF):
+
+.. code-block:: text
+
+   cells       count
+   added           0
+   removed         0
+   resized         0
+   moved           0
+   renamed         1
+     spare_26_flop is now u_ring_node.u_registers.halt_q$_DFFE_PP_
+
+   spares: 684 and 76 tie cells, used 9
+   other cells with a pin on another net: 2 (_072910_ _086800_)
+   nets with other pins: 22
+   nets rerouted: 22
+   clock tree: 639 nets, 0 with other pins
+   pins changed: 0
+   METAL REPORT PASS
+
+Spares used, with the Manhattan distance from the centre of the logic they
+serve (the CONTROL registers' cells, at (21.6, 16.2) um) and the routed
+length of the net that joins each to that logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 16 10 20
+
+   * - gate
+     - cell
+     - instance
+     - place, um
+     - distance, um
+     - routed, um
+   * - halt_select
+     - AOI22x1
+     - spare_26_aoi22
+     - 12.96, 11.74
+     - 13.1
+     - write enable 8.9, data bit 1 7.6
+   * - halt_next
+     - NOR2x1
+     - spare_26_nor2
+     - 11.34, 11.74
+     - 14.7
+     - reset 60.6 (whole net)
+   * - halt_flop
+     - SDFHx1
+     - spare_26_flop
+     - 10.18, 11.74
+     - 15.8
+     - D 0.9, QN 15.6
+   * - halt_invert
+     - INVx1
+     - spare_26_inv_1
+     - 11.74, 11.74
+     - 14.3
+     - 1.0
+   * - stack_event
+     - NAND2x1
+     - spare_26_nand2
+     - 11.02, 11.74
+     - 15.0
+     - status pipe 15.8, 14.9
+   * - run_hold
+     - AOI21x1
+     - spare_26_aoi21
+     - 12.04, 11.74
+     - 14.0
+     - RUN 10.7, to RUN's gate 9.5
+   * - read_select
+     - NAND2x1
+     - spare_62_nand2
+     - 27.81, 2.29
+     - 20.1
+     - perform 22.5, decode 16.1, out 25.1
+   * - read_halt
+     - OAI21x1
+     - spare_26_oai21
+     - 12.47, 11.74
+     - 13.6
+     - old read value 10.3
+   * - read_value
+     - INVx1
+     - spare_26_inv_0
+     - 11.58, 11.74
+     - 14.4
+     - to the read register's gate 11.2
+
+Group 26 has one NAND2, so the second came from group 62, 20 um away.
+Spares left: 75 SDFHx1, 74 NAND2x1, 75 NOR2x1, 150 INVx1, 75 AOI21x1,
+75 OAI21x1, 75 AOI22x1 and 76 BUFx2. The reset net is the one tapped net
+that spans more than a few um; its base wiring lay on M1 to M5, so it was
+routed again whole on M2 to M5.
+
+Masks, from the report's piece count and sign-off's frozen check (a trial
+run that held every layer):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - layers
+     - changed nets
+     - mask
+   * - M1, V1, M2
+     - 22
+     - changed (pin access and the new wires)
+   * - V2, M3, V3, M4
+     - 21
+     - changed
+   * - V4, M5
+     - 15
+     - changed
+   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - 0
+     - kept; held in signoff/ginan_vs_metal.toml
+
+The spare flop that holds HALT takes the RTL register's name: with the
+spare's own name the equivalence checker found no partner for the new
+register and gave no answer (exit 2, INCONCLUSIVE), and with the
+register's name it proved the netlist equal to the patched RTL in 34 s.
+The frozen check counts the rename as a flop removed from and one added to
+the clock tree, so the configuration lists both names under except, with
+the reason. The clock net, the cell and its place are the base's.
+
+Timing before and after, from the stage's own extraction:
+
+.. code-block:: text
+
+   before: worst setup slack at the slow corner 30.1 ps
+   before: worst hold slack at the fast corner 13.0 ps
+   after: worst setup slack at the slow corner 30.1 ps
+   after: worst hold slack at the fast corner 13.0 ps
+   after: 0 slew, 0 capacitance, 0 fanout violations
+   after: changed nets' worst setup slack at the slow corner 310.7 ps
+   after: changed nets' worst hold slack at the fast corner 28.9 ps
+
+No spare buffer was needed. ``make metal-report-cases`` shows the report
+failing on a layout with a new cell and on one with a moved cell:
+
+.. code-block:: text
+
+   FAIL 1 cells added: patch_gate
+   FAIL 1 cells moved: data_gate
+
+Revision C's bench (the patched copy's twelve runs, among them
+``+test=halt`` and ``+test=halt_recovery``) passed 12 of 12 in the
+four-state simulator; three of them fail on the base RTL. The measured
+figure is the specified one: RUN is low at the launch decision four cycles
+after the faulting issue, against the earliest launch at five. To stay
+within sign-off's twelve runs, the patched bench joins four of the base's
+runs into two (``+test=ops,hazard`` and ``+test=core_reset,ring_reset``).
+The hand-off views of revision C were written and read back
+(``make handoff-check-revision_c``): no shape in the notch, 463 pins in the
+abstract and in each Liberty view, and both modes' constraints read with no
+warning.
+
+Commits: the spares 3e521f7 to b9bb315, the grid fa4e4a8 and d42d599, the
+stage e3fc901 to 3dbcc02, the RTL patch 81f858e, the bench and model
+patches 0f1b5d8 to 9b7c6b2.
