@@ -174,8 +174,9 @@ design.json, revision C's in its patched copy.
        the base DEF with every other net fixed, and their wiring is
        spliced into the patched DEF. Existing nets are tapped at or below
        M5, and the held layers come from the frozen check's result.
-     - the metal-only stage's scratch-session routing (flow/metal.tcl);
-       sign-off's frozen check on signoff/ginan_vs_metal.toml
+     - the metal-only stage's scratch-session routing
+       (flow/metal_route.tcl); sign-off's frozen check on
+       signoff/ginan_vs_metal.toml, which held V5 to M9 in run 12
    * - 15
      - A regular grid of about 88 spare groups at a 14.5 um pitch can
        fall into the halos of lane 0's register-file columns and leave a
@@ -196,7 +197,8 @@ design.json, revision C's in its patched copy.
      - medium
      - Groups of x1 cells that the kit has (scan flip-flop, NAND2, NOR2,
        two INV, AOI21, OAI21, AOI22, BUF), and the change counted against
-       the base netlist's own nets.
+       the base netlist's own nets: one flop and eight gates, with two
+       NAND2 and two INV, from two groups (plan.rst, revision C).
      - the group contents; revision C's ECO report (spares used by type)
        and the equivalence proof of its netlist
    * - 17
