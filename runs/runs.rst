@@ -144,3 +144,30 @@ the first column.
      - 0
      - 0 router
      - 24,206
+   * - 12_release_1_1 (base)
+     - 48cac1b
+     - GDS with spares, whole sign-off with --record
+     - +36.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 24,180
+   * - 12_release_1_1 (revision B)
+     - 48cac1b
+     - ECO, whole sign-off with --record
+     - +35.8
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 24,292
+   * - 12_release_1_1 (revision C)
+     - c7b12fc
+     - metal-only ECO, whole sign-off with --record
+     - +36.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 24,180

@@ -33,3 +33,22 @@ ginan_vs-eco,setup_slack_ns,0.035839
 ginan_vs-eco,synth_cells,56913
 ginan_vs-eco,timed_endpoints,49200
 ginan_vs-eco,wire_length_um,786049
+ginan_vs-metal,bench_cycles,1277
+ginan_vs-metal,bench_halt_earliest_launch_cycles,5
+ginan_vs-metal,bench_halt_run_low_cycles,4
+ginan_vs-metal,bench_steady_from_ns,351.8
+ginan_vs-metal,bench_steady_to_ns,1112.4
+ginan_vs-metal,bench_vertex_cycles_per_bundle,1
+ginan_vs-metal,cell_area_um2,9572.94
+ginan_vs-metal,core_area_um2,48708.9
+ginan_vs-metal,die_area_um2,49726
+ginan_vs-metal,excepted_endpoints,136
+ginan_vs-metal,exceptions,20
+ginan_vs-metal,hold_slack_ns,0.01308
+ginan_vs-metal,max_delays_ns,10.952
+ginan_vs-metal,period_ns,0.952
+ginan_vs-metal,power_mw,177.615
+ginan_vs-metal,setup_slack_ns,0.036163
+ginan_vs-metal,synth_cells,56922
+ginan_vs-metal,timed_endpoints,49202
+ginan_vs-metal,wire_length_um,742273
