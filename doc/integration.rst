@@ -84,9 +84,10 @@ exp_last and then exp_data[0] to exp_data[127], so exp_data[0] is the data
 bit nearest the notch. Every other pin stays where the base has it.
 
 This order puts exp_ready beside the corridor that carries the export nets
-from the export port, and exp_ready has the least slack of the revision
-(+41.1 ps at SS in run 10) because it drives the port's register enables
-without a register of its own.
+from the export port, and exp_ready has the least slack of the
+revision's ports (+40.3 ps at SS on run 12's layout, with sign-off's
+extraction) because it drives the port's register enables without a
+register of its own.
 The opposite order, with exp_data[0] westmost, put exp_ready about 400 um of
 route from the export registers and missed setup by 50.7 ps in the trial. If
 the top needs that order, the export port must move toward the corridor's
@@ -96,8 +97,8 @@ exp_ready must drive the enables directly.
 Power
 -----
 
-The supply pins are the block's own mesh, VDD and VSS straps on M8 and M9 (29
-shapes of each on M8 and 29 of each on M9 in run 10). The top's grid
+The supply pins are the block's own mesh, VDD and VSS straps on M8 and M9
+(29 pin shapes of each on M9 in run 12). The top's grid
 lands on the M9 straps and adds no strap of its own across the L. The notch
 has no supply shape of the block.
 
@@ -113,11 +114,12 @@ the rest of the 3%.
    * - figure
      - value
    * - power at the workload (estimate)
-     - 177.7 mW (base), 178.6 mW (revision B), 79% in the macros (run 10)
+     - 177.6 mW (base and revision C), 178.6 mW (revision B), 79% in the
+       macros (run 12)
    * - static drop in the block, VDD
-     - 1.32% (base), 1.33% (revision B), 9.2 and 9.3 mV (run 10)
+     - 0.73% in every revision, 5.1 mV (run 12)
    * - static drop in the block, VSS
-     - 2.15% (base), 2.17% (revision B), 15.0 and 15.2 mV (run 10)
+     - 0.60% in every revision, 4.2 mV (run 12)
 
 Clocks
 ------
@@ -142,37 +144,38 @@ pins). The ring needs clk to run at least four times as fast as ring_clk.
    * - clk
      - 0.952 ns, 10 ns in shift
      - SS
-     - 319.8 to 409.6 ps
-     - 359.3 ps
-     - 32.7 ps
-     - 305.5 ps
+     - 298.0 to 390.5 ps
+     - 338.0 ps
+     - 34.7 ps
+     - 269.5 ps
    * - clk
      -
      - FF
-     - 172.8 to 224.1 ps
-     - 196.2 ps
-     - 21.9 ps
-     - 167.6 ps
+     - 160.7 to 218.1 ps
+     - 185.9 ps
+     - 28.4 ps
+     - 149.5 ps
    * - ring_clk
      - 10 ns, asynchronous to clk
      - SS
-     - 89.7 to 110.6 ps
-     - 100.0 ps
-     - 2.0 ps
+     - 90.4 to 111.1 ps
+     - 100.8 ps
+     - 1.9 ps
      -
    * - ring_clk
      -
      - FF
-     - 45.7 to 56.0 ps
-     - 50.8 ps
+     - 45.9 to 56.3 ps
+     - 51.1 ps
      - 1.7 ps
      -
 
-The figures come from ``make clock-report`` on the base of run 10, one
+The figures come from ``make clock-report`` on the base of run 12, one
 corner a session. Arrivals carry the 5% derate of the constraints. Insertion
 and skew take each pin's midpoint between its early and late arrival. The
-macros' clock pins hang on an early branch of the clk tree, about 30 to 55 ps
-ahead of the registers, for the macros' hold. Revision B keeps the tree.
+macros' clock pins hang on an early branch of the clk tree, about 35 to 70 ps
+ahead of the registers, for the macros' hold. Revisions B and C keep the
+tree.
 
 Resets
 ------
@@ -241,25 +244,25 @@ data from end to end.
      - clock
      - flip-flops each
      - end to end
-   * - 0 to 2, 4 to 9, 11 to 15
+   * - 0 to 7, 9, 11 to 14
      - clk
-     - 597
-     - inverting
-   * - 3
-     - clk
-     - 598
+     - 602
      - not inverting
+   * - 8, 15
+     - clk
+     - 601
+     - inverting
    * - 10
      - clk
-     - 599
+     - 603
      - inverting
    * - 16
      - ring_clk
      - 145
      - inverting
 
-The lengths come from the final netlist of run 10, 9,700 scan flip-flops in
-all, and revision B keeps them.
+The lengths come from the final netlist of run 12, 9,776 scan flip-flops in
+all with the 76 spare flops, and revisions B and C keep them.
 
 Budgets
 -------

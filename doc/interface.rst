@@ -219,8 +219,8 @@ exp_data[127]. Revision B places the same pins on the north edge of the west
 leg in the same sequence counted from the notch westward, so exp_ready and
 exp_data[0] lie nearest the notch and exp_data[127] westmost. That puts
 exp_ready beside the corridor from the export port, and it meets setup by
-41.1 ps in revision B, the least slack of the revision (run 10,
-runs/10_release_signoff.rst). The reverse
+40.3 ps in revision B, the least slack of the revision's ports (run 12,
+runs/12_release_1_1.rst). The reverse
 order on that edge put exp_ready some 400 um of route from the export
 registers and missed setup by 50.7 ps in the trial of
 runs/06_revision_b_trial.rst, so the GPU top must take the order above or a

@@ -386,3 +386,69 @@ warning.
 Commits: the spares 3e521f7 to b9bb315, the grid fa4e4a8 and d42d599, the
 stage e3fc901 to 3dbcc02, the RTL patch 81f858e, the bench and model
 patches 0f1b5d8 to 9b7c6b2.
+
+Sign-off runs
+-------------
+
+Each revision had a whole run with ``--record`` on the layouts above, at
+5 cores, two of them side by side. Each gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - base
+     - revision B
+     - revision C
+   * - verdict
+     - PASS, 28 passed
+     - PASS, 29 passed
+     - PASS, 29 passed
+   * - setup at SS, hold at FF
+     - +36.2 ps, +13.1 ps
+     - +35.8 ps, +13.1 ps
+     - +36.2 ps, +13.1 ps
+   * - drop VDD, VSS
+     - 0.73%, 0.60%
+     - 0.73%, 0.60%
+     - 0.73%, 0.60%
+   * - power
+     - 177.6 mW
+     - 178.6 mW
+     - 177.6 mW
+   * - mutants (all, control)
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - coverage (lines, branches)
+     - 98.7%, 98.1%
+     - 98.7%, 98.1%
+     - 98.7%, 98.1%
+   * - frozen
+     - not applicable
+     - 5 of 5 (131 export pins excepted)
+     - 13 of 13 (one flop's rename excepted)
+
+Revision C's worst setup path is the base's (lane 1's vec4 slot), and its
+figures equal the base's but for the synthesized cell count (56,922) and
+the mutants, drawn from the patched copy. Its rtl check leaves 12 points
+(the scalar slot's square-root digits) to random runs, as the base's does;
+the equivalence checker proved all three netlists equal to their RTL.
+Revision B's export outputs met their 55% budget with 56.8 ps to spare
+(sign-off, exp_data[82]). exp_ready's path into the port's enables had
++40.3 ps in the router's timer on sign-off's extraction (SS, func_eco).
+
+The rows are in runs/signoff.csv (commits 4b9406c and 2d061e3).
+
+Test command
+------------
+
+``.ci/run`` in a clean clone of commit 4b9406c, with an empty home folder,
+passed 28 of 28 steps in 16 min 8 s, package installation included. A whole
+sign-off run of revision C (5 cores) shared the machine throughout. The
+flow took 5 min 40 s to GDS (synthesis 22 s, placement 66 s, clock tree
+57 s, routing 157 s, final 34 s), revision C's stage 113 s and its
+equivalence check 138 s, and the early sign-off (783 s) and the sign-off
+checks of the routed layout (619 s) set the end. Run 10's figure was
+15 min 18 s, with 23 steps.
