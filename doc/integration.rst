@@ -398,12 +398,12 @@ with the same directions in each. It requires parasitics in the SPEF for
 every net of the netlist with two or more terminals, and no parasitics for a
 net that the netlist lacks. It reads each mode's constraints into the timer
 with the netlist and SPEF, and fails on any warning while the constraints
-are read. On both revisions of run 10 it passed. The base has 33
+are read. On the three revisions of run 12 it passed. Each netlist has 33
 single-terminal nets without parasitics (unused outputs), and the timer,
-with the flow's own extraction, gave a worst setup slack of +21.4 ps at SS
-and a worst hold slack of +12.9 ps at FF in mode func. Revision B has 33
-such nets and gave +17.9 ps and +12.9 ps in mode func_eco. Sign-off's own
-extraction gives the figures of the README.
+with the flow's own extraction, gave a worst setup slack of +30.1 ps at SS
+and a worst hold slack of +13.0 ps at FF for the base and revision C in
+mode func, and +29.5 ps and +13.0 ps for revision B in mode func_eco.
+Sign-off's own extraction gives the figures of the README.
 
 Spare cells and revision C
 --------------------------
