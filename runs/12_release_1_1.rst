@@ -452,3 +452,15 @@ flow took 5 min 40 s to GDS (synthesis 22 s, placement 66 s, clock tree
 equivalence check 138 s, and the early sign-off (783 s) and the sign-off
 checks of the routed layout (619 s) set the end. Run 10's figure was
 15 min 18 s, with 23 steps.
+
+Hand-off views
+--------------
+
+``make handoff-check-base``, ``handoff-check-revision_b`` and
+``handoff-check-revision_c`` wrote and read back every revision's views on
+the layouts above. Each passed: no shape in the notch, 463 pins in the
+abstract and in each corner's Liberty view, parasitics for every net with
+two or more terminals (33 single-terminal nets without), and both modes'
+constraints read with no warning. The timer on the flow's extraction gave
++30.1 ps and +13.0 ps for the base and revision C (func) and +29.5 ps and
++13.0 ps for revision B (func_eco).
