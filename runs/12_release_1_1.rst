@@ -464,3 +464,46 @@ two or more terminals (33 single-terminal nets without), and both modes'
 constraints read with no warning. The timer on the flow's extraction gave
 +30.1 ps and +13.0 ps for the base and revision C (func) and +29.5 ps and
 +13.0 ps for revision B (func_eco).
+
+Release runs from a clean checkout
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_SIDE_BY_SIDE=2
+SIGNOFF_FLAGS=--release`` ran in a clean clone of commit 2d061e3, which
+holds the three rows. It rebuilt the three revisions from nothing, and
+their figures equal those above to the last digit. Its lines:
+
+.. code-block:: text
+
+   pass  flow             worst setup slack at the slow corner: 30.1 ps; worst hold slack at the fast corner: 13.0 ps (5 min)
+   pass  eco              revision adds 231 repeaters and moves 131 port buffers; worst setup slack at the slow corner: 17.9 ps; ... (2 min)
+   pass  metal            after: worst setup slack at the slow corner 30.1 ps; after: worst hold slack at the fast corner 13.0 ps (95 s)
+   pass  scan-shift       18 passed, 0 failed (14 s)
+   pass  scan-shift-eco   18 passed, 0 failed (14 s)
+   pass  reset-xprop      2 passed, 0 failed (0 s)
+   pass  cell-figures     SLVT share 7.4% of standard cells, at most 25%; utilization 62.9% over the L, within 0% to 65% (14 s)
+   pass  clock-SS         clock report SS: clk insertion 338.0 ps skew 34.7 ps, ring_clk insertion 100.8 ps skew 1.9 ps (5 min)
+   pass  clock-FF         clock report FF: clk insertion 185.9 ps skew 28.4 ps, ring_clk insertion 51.1 ps skew 1.7 ps (5 min)
+   pass  floorplan        utilization 61.8% over the L's core of 38764 um2, placed; floorplan check: passed (3 s)
+   pass  floorplan-routed utilization 62.9% over the L's core of 38764 um2, routed; floorplan check: passed (11 s)
+   pass  eco-report       any 1051 1.43%; clock tree: 639 nets, 11124 connections, 10453 cells;  0 differences; ECO REPORT PASS (16 s)
+   pass  equiv            ... Verdict: EQUIVALENT (exit 0) ... (46 s)
+   pass  eco-equiv        ... Verdict: EQUIVALENT (exit 0) ... (44 s)
+   pass  scan-shift-metal 18 passed, 0 failed (15 s)
+   pass  metal-report     spares: 684 and 76 tie cells, used 9; nets rerouted: 22; METAL REPORT PASS (79 s)
+   pass  metal-equiv      ... Verdict: EQUIVALENT (exit 0) ... (38 s)
+   pass  signoff          SIGNOFF PASS ginan_vs: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-metal    SIGNOFF PASS ginan_vs-metal: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-eco      SIGNOFF PASS ginan_vs-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   20 passed, 0 failed
+
+The command took 130 minutes: 8 for the three layouts, 14 for the
+project's checks, and 56 and 57 minutes for the base's and revision C's
+whole runs side by side at 5 cores each (34 GB at the most), then 53 for
+revision B's. The whole runs' lines show 0 s, because each is read from
+its own log once all have ended. Every run applied the release bars, so
+nothing could stand open, and each record check compared the run's figures
+with runs/signoff.csv: 19 of 19 for the base and for revision B, and 21 of
+21 for revision C. Not applicable in every run: antenna (the
+kit has no antenna rules), rebuilt, levels and faults (none listed), and
+frozen in the base.

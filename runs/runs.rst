@@ -171,3 +171,12 @@ the first column.
      - 0
      - 0
      - 24,180
+   * - 12_release_1_1 (make signoff, --release)
+     - 2d061e3
+     - clean checkout, three revisions, whole runs with the release bars
+     - +36.2, +35.8, +36.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 24,180
