@@ -30,9 +30,20 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 export SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
 
 # DESIGN
+# GRADE=fast builds the faster grade from its own sources, constraints and settings (fast/grade.mk) in a folder of
+# its own; the released revisions are built with GRADE=base.
+GRADE ?= base
+BUILD_NAME := $(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-export RTL_FILES
-export SDC_FILE := constraints/func.sdc
+SDC_FILE := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FLOW_SETTINGS :=
+ifeq ($(GRADE),fast)
+include fast/grade.mk
+else ifneq ($(GRADE),base)
+$(error GRADE is base or fast, not $(GRADE))
+endif
+export RTL_FILES SDC_FILE FLOW_SETTINGS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # FLOORPLAN AND PLACEMENT SETTINGS
@@ -42,7 +53,7 @@ export DIE_WIDTH ?= 315.36
 export DIE_HEIGHT ?= 157.68
 export PLACE_DENSITY ?= 0.60
 
-RESULTS := build/$(DESIGN)
+RESULTS := build/$(BUILD_NAME)
 REPORTS := $(RESULTS)/reports
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
@@ -75,17 +86,17 @@ SYNTH_SETTINGS = $(SYNTH_CMD) $(RTL_FILES) $(SYNTH_DONT_USE) $(SLOW_LIB_FILES)
 PNR_SETTINGS = $(PNR_CMD) $(DONT_USE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
 $(RESULTS)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) tools/synth.tcl,$(SYNTH_SETTINGS))
 $(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
 $(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/clock.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/clock.tcl,$(PNR_SETTINGS))
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/route.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/route.tcl,$(PNR_SETTINGS))
 $(RESULTS)/6_final.stamp: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/setup.tcl flow/final.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/final.tcl,$(PNR_SETTINGS))
 
 # STAGES
 $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp
@@ -117,12 +128,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/merge_gds.py
 # REPAIR AFTER ROUTING
 # The fix stage repairs what sign-off's extraction of the final layout still finds over a limit or short of slack,
 # and routes the changed nets again. It writes a layout of its own beside the final one.
-FIX_RC := build/signoff/fix_rc
+FIX_RC := build/signoff/fix_rc$(GRADE_SUFFIX)
 .PHONY: fix
 fix: $(RESULTS)/7_fix.gds
 
 $(FIX_RC)/parasitics/SS.spef: $(RESULTS)/6_final.def
-	signoff run signoff/$(DESIGN).toml --only parasitics --out $(FIX_RC) -j $(THREADS) > $(REPORTS)/fix_rc.log 2>&1 || { tail -20 $(REPORTS)/fix_rc.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(FIX_RC) -j $(THREADS) > $(REPORTS)/fix_rc.log 2>&1 || { tail -20 $(REPORTS)/fix_rc.log; exit 1; }
 
 $(RESULTS)/7_fix.odb: $(RESULTS)/6_final.odb $(FIX_RC)/parasitics/SS.spef flow/fix.tcl flow/setup.tcl $(SDC_FILE)
 	DB_IN=$< FIX_STAGE=7_fix FIX_SPEF_SLOW=$(FIX_RC)/parasitics/SS.spef FIX_SPEF_FAST=$(FIX_RC)/parasitics/FF.spef \
@@ -136,20 +147,21 @@ $(RESULTS)/7_fix.gds: $(RESULTS)/7_fix.odb scripts/merge_gds.py
 
 # REVISION B
 # The ECO runs on the routed base with the revision's constraints, so its results sit in a folder of their own.
-ECO_RESULTS := build/$(DESIGN)_eco
+ECO_RESULTS := build/$(BUILD_NAME)_eco
+ECO_SDC ?= constraints/func_eco.sdc
 ECO_REPORTS := $(ECO_RESULTS)/reports
 .PHONY: eco eco-report eco-report-cases eco-equiv
 eco: $(ECO_RESULTS)/eco.gds
 
-$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl constraints/func_eco.sdc constraints/func.sdc
+$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl $(ECO_SDC) constraints/func_eco.sdc constraints/func.sdc
 	@mkdir -p $(ECO_REPORTS)
-	DB_IN=$< SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	DB_IN=$< SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
 
 # The new wires crowd their neighbours, so the routed revision goes through the fix stage on its own extraction.
-$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl constraints/func_eco.sdc
-	DB_IN=$< FIX_STAGE=eco SDC_FILE=constraints/func_eco.sdc RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl $(ECO_SDC)
+	DB_IN=$< FIX_STAGE=eco SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	  FIX_SPEF_SLOW=$(ECO_RESULTS)/eco_route.spef FIX_SPEF_FAST=$(ECO_RESULTS)/eco_route.spef \
 	  $(PNR_CMD) flow/fix.tcl > $(ECO_REPORTS)/eco_fix.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_fix.log; exit 1; }
 	@grep -E "^(before|after|fix changes|rerouting|router violations)" $(ECO_REPORTS)/eco_fix.log
@@ -261,6 +273,33 @@ metal-equiv: $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/1_synth.v
 metal-bench: $(METAL_RESULTS)/design.json
 	tests/run_bench_sim.sh $< $(METAL_RESULTS)/bench_sim
 
+# FASTER GRADE
+# The grade's sources are revision C's patched copy with the grade's own modules from fast/rtl/ laid over it, so that
+# rtl/ and every released build read the released sources alone. Its stages run in a make of their own with GRADE=fast
+# (fast/grade.mk), which reads the copy's file list: make fast-place, fast-final and so on.
+FAST_RESULTS := build/$(DESIGN)_fast
+FAST_SRC := $(FAST_RESULTS)/src
+FAST_RTL := $(sort $(wildcard fast/rtl/*.sv))
+FAST_PERIOD_NS := 0.833
+.PHONY: fast-src
+fast-src: $(FAST_RESULTS)/design.json
+
+$(FAST_RESULTS)/src.stamp: FORCE
+	$(call stamp,$(METAL_PATCHES) $(FAST_RTL) scripts/copy_design.py $(shell find $(METAL_COPY) -type f | sort),$(METAL_COPY) $(FAST_PERIOD_NS))
+
+$(FAST_RESULTS)/design.json: $(FAST_RESULTS)/src.stamp
+	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
+	cp -r $(METAL_COPY) $(FAST_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
+	$(if $(FAST_RTL),cp $(FAST_RTL) $(FAST_SRC)/rtl/)
+	python3 scripts/copy_design.py $(FAST_SRC) --period-ns $(FAST_PERIOD_NS) \
+	  --add $(filter-out $(RTL_FILES),$(FAST_RTL:fast/%=%)) > $@.new && mv $@.new $@
+
+# make passes no -o to a make below it: to keep a stage as it is, call make GRADE=fast -o FILE TARGET once the sources
+# are there.
+fast-%: fast-src FORCE
+	$(MAKE) GRADE=fast $*
+
 # HAND-OFF VIEWS
 # Each revision's views go into a folder of their own. The layout, netlist and extraction are copied from the
 # revision's results. The abstract, both modes' constraints and the timing views are written from its database, the
@@ -323,13 +362,18 @@ handoff-check-$(1)-%: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc $(HANDOFF)/$(1)/$(DESIGN).
 	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/$(1)/check_$$*.log
 endef
 
-# Revision B's and C's views are made once their stages have run.
+# Revision B's and C's views are made once their stages have run. The faster grade's build makes the grade's alone.
+ifeq ($(GRADE),fast)
+HANDOFF_REVISIONS := fast
+$(eval $(call handoff_views,fast,$(RESULTS),6_final,func shift))
+else
 HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b) \
   $(if $(wildcard $(METAL_RESULTS)/metal.odb),revision_c)
 $(eval $(call handoff_views,base,$(RESULTS),6_final,func shift))
 $(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
 $(eval $(call handoff_views,revision_c,$(METAL_RESULTS),metal,func shift))
-.PHONY: handoff handoff-check handoff-check-cases $(foreach revision,base revision_b revision_c,handoff-$(revision) \
+endif
+.PHONY: handoff handoff-check handoff-check-cases $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) \
   handoff-check-$(revision) handoff-check-$(revision)-views)
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 handoff-check: $(HANDOFF_REVISIONS:%=handoff-check-%)
@@ -363,7 +407,7 @@ equiv: $(EQUIV_NETLIST)
 # EARLY SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/early -j $(THREADS) > $(REPORTS)/early.log 2>&1 || { tail -20 $(REPORTS)/early.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(RESULTS)/early -j $(THREADS) > $(REPORTS)/early.log 2>&1 || { tail -20 $(REPORTS)/early.log; exit 1; }
 	@tail -1 $(REPORTS)/early.log
 
 # PICTURE AND CHECKS
@@ -422,6 +466,19 @@ clock-report-cases:
 	! DEF_IN=tests/cases/clock_cut.def SPEF_IN=tests/cases/clock_cut.spef SDC_FILE=tests/cases/clock_cut.sdc \
 	  $(CLOCK_REPORT_CMD) scripts/clock_report.tcl > $(REPORTS)/clock_report_cases.log 2>&1
 	@grep "^FAIL clk SS: no register" $(REPORTS)/clock_report_cases.log
+
+# STAGE SLACK
+# Setup slack at SS of every stage of both slots, the collector, the export port and the macro paths, with the count
+# of endpoints below zero, on the placed layout (or a routed one with STAGE_SPEF).
+STAGE_DEF ?= $(RESULTS)/3_place.def
+STAGE_SPEF ?=
+STAGE_LOG ?= $(REPORTS)/stage_slack.log
+.PHONY: stage-slack
+stage-slack: $(STAGE_DEF)
+	@mkdir -p $(dir $(STAGE_LOG))
+	DEF_IN=$(STAGE_DEF) SPEF_IN=$(STAGE_SPEF) $(CHECK_CMD) scripts/stage_slack.tcl > $(STAGE_LOG) 2>&1 \
+	  || { grep -E "^FAIL" $(STAGE_LOG); tail -3 $(STAGE_LOG); exit 1; }
+	@sed -n '/^stage slack:/,$$p' $(STAGE_LOG)
 
 # PATH GROUPS
 # The five worst pairs of start and end modules, setup at SS and hold at FF, each corner timed in a session of its

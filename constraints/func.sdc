@@ -1,7 +1,10 @@
 # Times in ps, capacitances in fF.
 
 # CORE CLOCK
-set clk_period 952
+# The base runs at 952 ps. A faster grade's constraints set clk_period before sourcing this file.
+if {![info exists clk_period]} {
+  set clk_period 952
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 29 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -20,6 +20,14 @@ read_spef $::env(HANDOFF_SPEF)
 # CONSTRAINTS
 # Port budgets count from the clock tree's mean arrival, so the tree is taken as built before the SDC is read.
 set ::clock_tree_built 1
+# A mode's constraints are constraints/MODE.sdc, unless the build names another file for it (HANDOFF_SDC_MODE), as
+# the faster grade does for func.
+proc mode_constraints {mode} {
+  if {[info exists ::env(HANDOFF_SDC_$mode)]} {
+    return $::env(HANDOFF_SDC_$mode)
+  }
+  return constraints/$mode.sdc
+}
 proc read_mode {sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -79,7 +87,7 @@ switch $view {
   }
   sdc {
     set mode $::env(HANDOFF_MODE)
-    read_mode constraints/$mode.sdc
+    read_mode [mode_constraints $mode]
     write_sdc $handoff/${design}_$mode.sdc
   }
   lib {
@@ -88,7 +96,7 @@ switch $view {
     rename set_driving_cell {}
     proc set_driving_cell {args} {}
     set corner $::env(HANDOFF_CORNER)
-    read_mode constraints/$::env(HANDOFF_MODE).sdc
+    read_mode [mode_constraints $::env(HANDOFF_MODE)]
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib

@@ -7,6 +7,7 @@ LOG=build/signoff_all
 BASE=build/ginan_vs
 ECO=build/ginan_vs_eco
 METAL=build/ginan_vs_metal
+FAST=build/ginan_vs_fast
 mkdir -p "$LOG"
 passed=0
 failed=0
@@ -50,6 +51,7 @@ item() {
 item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
 item eco flow "$ECO/reports/eco.log" "^(revision adds|worst (setup|hold) slack)" make eco
 item metal flow "$METAL/reports/metal_final.log" "^after: worst (setup|hold)" make metal metal-synth
+item flow-fast - "$FAST/reports/6_final.log" "^worst (setup|hold) slack" make fast-final
 
 # PROJECT CHECKS
 item scan-shift flow - "^[0-9]+ passed, [0-9]+ failed" make scan-shift SCAN_NETLIST="$BASE/6_final.v"
@@ -70,6 +72,17 @@ item scan-shift-metal metal - "^[0-9]+ passed, [0-9]+ failed" \
   make scan-shift SCAN_NETLIST="$METAL/metal.v" SCAN_LOG="$METAL/reports/scan_shift.log"
 item metal-report metal - "^(spares: |nets rerouted|METAL REPORT)" make metal-report
 item metal-equiv metal - "Verdict: [A-Z ]+" make metal-equiv
+
+# THE FASTER GRADE'S CHECKS
+item scan-shift-fast flow-fast - "^[0-9]+ passed, [0-9]+ failed" \
+  make fast-scan-shift SCAN_NETLIST="$FAST/6_final.v" SCAN_LOG="$FAST/reports/scan_shift.log"
+item cell-figures-fast flow-fast - "^(ok|FAIL) +(SLVT|utilization)" \
+  make fast-cell-figures FIGURES_DEF="$FAST/6_final.def" FIGURES_OPTIONS="--utilization 0:0.65"
+item clock-SS-fast flow-fast - "^clock report SS" make fast-clock-report-SS
+item clock-FF-fast flow-fast - "^clock report FF" make fast-clock-report-FF
+item floorplan-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-check
+item floorplan-routed-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-check-routed
+item equiv-fast flow-fast - "Verdict: [A-Z ]+" make fast-equiv
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
@@ -92,7 +105,7 @@ whole() {
   started+=("$name")
 }
 runs=("signoff flow signoff/ginan_vs.toml" "signoff-metal metal signoff/ginan_vs_metal.toml"
-      "signoff-eco eco signoff/ginan_vs_eco.toml")
+      "signoff-eco eco signoff/ginan_vs_eco.toml" "signoff-fast flow-fast signoff/ginan_vs_fast.toml")
 for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   whole $run

@@ -57,6 +57,25 @@ step place make place THREADS="$THREADS"
   step floorplan-check-rejects make check-cases
 ) &
 lanes="$lanes $!"
+# THE FASTER GRADE
+# Its sources (revision C's patches and the grade's modules), synthesis and placement at 833 ps, beside the base's
+# routing; then its stage slack, the early sign-off of its constraints, and its bench with the workload at 833 ps.
+FAST=build/ginan_vs_fast
+(
+  step fast-src make fast-src
+  step fast-place make fast-place THREADS="$SIDE_THREADS"
+  step fast-stage-slack make GRADE=fast -o $FAST/3_place.def stage-slack THREADS="$LANE_THREADS"
+  step fast-bench signoff run signoff/ginan_vs_fast.toml --only lock,design,bench -j "$LANE_THREADS" \
+    --out build/signoff/fast_bench
+) &
+lanes="$lanes $!"
+(
+  while ! grep -q " fast-place$" "$LOG/results"; do
+    sleep 5
+  done
+  step fast-early make GRADE=fast -o $FAST/3_place.def early THREADS="$LANE_THREADS"
+) &
+lanes="$lanes $!"
 step cts make cts THREADS="$THREADS"
 step route make route THREADS="$THREADS"
 step final make final THREADS="$THREADS"

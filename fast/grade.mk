@@ -1,0 +1,16 @@
+# The faster grade's build: revision C's function with the grade's own modules, at 833 ps, in build/ginan_vs_fast.
+# The sources are the copy that make fast-src writes; the Makefile includes this file when GRADE=fast.
+BUILD_NAME := $(DESIGN)_fast
+GRADE_SUFFIX := _fast
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  build/$(BUILD_NAME)/design.json)
+ifeq ($(RTL_FILES),)
+$(error the grade's sources are missing: run make fast-src first)
+endif
+SDC_FILE := constraints/func_fast.sdc
+SDC_SOURCES := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/ginan_vs_fast.toml
+# Revision B's trial on the grade's routed layout, at the grade's period with revision B's budgets.
+ECO_SDC := constraints/func_eco_fast.sdc
+# The hand-off views' functional constraints.
+export HANDOFF_SDC_func := constraints/func_fast.sdc
