@@ -14,3 +14,5 @@ SIGNOFF_CONFIG := signoff/ginan_vs_fast.toml
 ECO_SDC := constraints/func_eco_fast.sdc
 # The hand-off views' functional constraints.
 export HANDOFF_SDC_func := constraints/func_fast.sdc
+# The flow's settings for the grade, read by every stage.
+FLOW_SETTINGS := fast/flow.tcl

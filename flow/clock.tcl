@@ -137,8 +137,8 @@ proc macro_offset {} {
 }
 
 # Each delay buffer goes in front of the register tree's root while the macros lead by too little, or in front of
-# the macro branch while they lead by too much.
-set offset_target 35.0
+# the macro branch while they lead by too much. A build's settings may set another lead (macro_offset_target).
+set offset_target [expr {[info exists ::macro_offset_target] ? $::macro_offset_target : 35.0}]
 set offset [macro_offset]
 set step 12.0
 set delays 0
@@ -160,7 +160,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1

@@ -39,6 +39,25 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# DRIVE
+# A build's settings may give scan flops of its choosing another drive (scan_drive: pattern, drive, ...). This comes
+# after global placement, whose timing-driven repair sizes cells again.
+if {[info exists ::scan_drive]} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    foreach {pattern drive} $::scan_drive {
+      if {[string match $pattern [$inst getName]]} {
+        $inst swapMaster [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        incr resized
+      }
+    }
+  }
+  puts "scan flops given their set drive: $resized"
+}
+
 # REPAIR
 # Every port gets a buffer, scan_en too, although case analysis holds it in this mode, because it switches in shift.
 # Setup is repaired once here under ideal clocks, so that the placed slack shows what the RTL leaves, not a weak
@@ -46,7 +65,7 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 
 # DETAILED PLACEMENT
 detailed_placement

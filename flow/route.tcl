@@ -21,14 +21,14 @@ report_worst_slack -min
 # to 4% over the limit, hence the margins.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
@@ -39,7 +39,7 @@ report_worst_slack -min
 # The hold buffers' routes can again lengthen nets across lane 1's columns, so a last round takes them in.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental

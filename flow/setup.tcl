@@ -113,3 +113,11 @@ proc restore_spares {} {
   }
   puts "spare cells restored: [llength $restored] [lrange $restored 0 4]"
 }
+
+# BUILD SETTINGS
+# A speed grade's build names a file of its own settings (FLOW_SETTINGS), which every stage reads here; the base's
+# build names none. setup_repair_options go to every setup repair of placement, clock tree and routing.
+set ::setup_repair_options {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
