@@ -380,6 +380,20 @@ handoff-check: $(HANDOFF_REVISIONS:%=handoff-check-%)
 
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
 
+# The faster grade drops into the base's slot: its abstract must have the base's outline, pins and obstructions.
+BASE_ABSTRACT := build/$(DESIGN)/handoff/base/$(DESIGN).lef
+FAST_ABSTRACT := build/$(DESIGN)_fast/handoff/fast/$(DESIGN).lef
+.PHONY: abstract-compare abstract-compare-cases
+abstract-compare: $(BASE_ABSTRACT) $(FAST_ABSTRACT)
+	python3 scripts/compare_abstracts.py $^
+
+# The comparison must reject an abstract with another size and a moved pin.
+abstract-compare-cases:
+	@mkdir -p $(REPORTS)
+	! python3 scripts/compare_abstracts.py tests/cases/abstract_base.lef tests/cases/abstract_moved.lef \
+	  > $(REPORTS)/abstract_compare_cases.log 2>&1
+	@grep FAIL $(REPORTS)/abstract_compare_cases.log
+
 # Each read-back must reject its own bad case: a wire in the notch, pins missing on either side and obstructions in the
 # notch, a net without parasitics, and constraints that name objects the netlist lacks.
 CASES := tests/cases
