@@ -83,6 +83,9 @@ item clock-FF-fast flow-fast - "^clock report FF" make fast-clock-report-FF
 item floorplan-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-check
 item floorplan-routed-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-check-routed
 item equiv-fast flow-fast - "Verdict: [A-Z ]+" make fast-equiv
+# The grade's hand-off views, read back, and its abstract against the base's, which must match for the base's slot.
+item handoff-fast flow-fast - "^(ok|size|LEF signal)" make fast-handoff-check
+item abstract-fast handoff-fast - "^(ok|FAIL)" make abstract-compare
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.

@@ -112,6 +112,7 @@ lanes="$lanes $!"
   # shellcheck disable=SC2086
   step handoff-check make $final handoff-check-base THREADS="$LANE_THREADS"
   step handoff-check-rejects make handoff-check-cases THREADS="$LANE_THREADS"
+  step abstract-compare-rejects make abstract-compare-cases
 ) &
 lanes="$lanes $!"
 # The constraint checks (sdc, constrained, exceptions) ran in the early sign-off on the placed design, with the same
