@@ -38,6 +38,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SETTINGS :=
+FLOW_INPUTS :=
 ifeq ($(GRADE),fast)
 include fast/grade.mk
 else ifneq ($(GRADE),base)
@@ -88,15 +89,15 @@ PNR_SETTINGS = $(PNR_CMD) $(DONT_USE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(RESULTS)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) tools/synth.tcl,$(SYNTH_SETTINGS))
 $(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/floorplan.tcl,$(PNR_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT))
 $(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/place.tcl flow/spares.tcl flow/scan_chains.tcl,$(PNR_SETTINGS) $(PLACE_DENSITY))
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/clock.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/clock.tcl,$(PNR_SETTINGS))
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/route.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/route.tcl,$(PNR_SETTINGS))
 $(RESULTS)/6_final.stamp: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) flow/final.tcl,$(PNR_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(SDC_SOURCES) flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/final.tcl,$(PNR_SETTINGS))
 
 # STAGES
 $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp

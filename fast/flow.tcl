@@ -15,3 +15,9 @@ set ::macro_offset_target 55.0
 # repair of the grade sizes a cell down.
 set ::scan_drive {u_export_port.exp_data* 4 u_export_port.exp_valid* 4 u_export_port.exp_last* 4}
 set ::setup_repair_options {-skip_size_down}
+
+# PINS
+# The grade drops into the base's slot, so its pins stand where the base's do: fast/pins.txt was written by
+# scripts/pin_places.py from the base's floorplan, and make abstract-compare holds the two abstracts to each other.
+# The pin placer would otherwise place them anew for the grade's netlist (it moved 429 of 463 on run 13's layout).
+set ::pin_places fast/pins.txt

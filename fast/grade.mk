@@ -16,3 +16,5 @@ ECO_SDC := constraints/func_eco_fast.sdc
 export HANDOFF_SDC_func := constraints/func_fast.sdc
 # The flow's settings for the grade, read by every stage.
 FLOW_SETTINGS := fast/flow.tcl
+# Files that the settings read, which the stage stamps hash too.
+FLOW_INPUTS := fast/pins.txt

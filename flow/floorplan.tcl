@@ -188,26 +188,57 @@ proc port_names {patterns} {
   return $names
 }
 
-# State load takes the north half of the west edge and attribute input the south half.
-set_io_pin_constraint -pin_names [port_names {ld_*}] -region left:[expr {$notch_y + 2}]-[expr {$height - 2}]
-set_io_pin_constraint -pin_names [port_names {attr_*}] -region left:2-[expr {$notch_y - 2}]
+# A build's settings may name a pin place file (pin_places, written by scripts/pin_places.py from a layout), whose
+# pins then stand exactly as there; otherwise the pins are placed by the rules below.
+if {[info exists ::pin_places]} {
+  set tech [[ord::get_db] getTech]
+  set file [open $::pin_places]
+  set placed 0
+  while {[gets $file line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2 status
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::pin_places is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    # The database calls DEF's FIXED FIRM.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed
+  }
+  close $file
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no place in $::pin_places"
+    }
+  }
+  puts "pins placed from $::pin_places: $placed"
+} else {
+  # State load takes the north half of the west edge and attribute input the south half.
+  set_io_pin_constraint -pin_names [port_names {ld_*}] -region left:[expr {$notch_y + 2}]-[expr {$height - 2}]
+  set_io_pin_constraint -pin_names [port_names {attr_*}] -region left:2-[expr {$notch_y - 2}]
 
-# Export on the east edge of the south leg, in bus order.
-set export [list exp_valid exp_ready exp_last]
-for {set bit 0} {$bit < 128} {incr bit} {
-  lappend export exp_data\[$bit\]
+  # Export on the east edge of the south leg, in bus order.
+  set export [list exp_valid exp_ready exp_last]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend export exp_data\[$bit\]
+  }
+  set_io_pin_constraint -pin_names $export -region right:2-[expr {$notch_y - 2}] -group -order
+
+  # Ring pins by the ring node in the south-west, scan pins along the rest of the south edge west of the clock.
+  set_io_pin_constraint -pin_names [port_names {ring_*}] -region bottom:2-[expr {$west_band}]
+  set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[expr {$west_band}]-120
+
+  # Clock and reset on the south edge under the L's centroid.
+  set centroid_x [expr {round(0.425 * $width / $site) * $site}]
+  place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M5 -location [list [expr {$centroid_x + 2.0}] 0] -force_to_die_boundary
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $export -region right:2-[expr {$notch_y - 2}] -group -order
-
-# Ring pins by the ring node in the south-west, scan pins along the rest of the south edge west of the clock.
-set_io_pin_constraint -pin_names [port_names {ring_*}] -region bottom:2-[expr {$west_band}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[expr {$west_band}]-120
-
-# Clock and reset on the south edge under the L's centroid.
-set centroid_x [expr {round(0.425 * $width / $site) * $site}]
-place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centroid_x + 2.0}] 0] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
 # Rails on M1 and M2, straps on M5, and a mesh on M8 and M9 whose M9 straps are the supply pins. Each M5 strap
