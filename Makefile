@@ -275,23 +275,25 @@ metal-bench: $(METAL_RESULTS)/design.json
 	tests/run_bench_sim.sh $< $(METAL_RESULTS)/bench_sim
 
 # FASTER GRADE
-# The grade's sources are revision C's patched copy with the grade's own modules from fast/rtl/ laid over it, so that
-# rtl/ and every released build read the released sources alone. Its stages run in a make of their own with GRADE=fast
-# (fast/grade.mk), which reads the copy's file list: make fast-place, fast-final and so on.
+# The grade's sources are revision C's patched copy, with the grade's own patches (fast/*.patch) and modules
+# (fast/rtl/) laid over it, so that rtl/ and every released build read the released sources alone. Its stages run in
+# a make of their own with GRADE=fast (fast/grade.mk), which reads the copy's file list: make fast-place, fast-final
+# and so on.
 FAST_RESULTS := build/$(DESIGN)_fast
 FAST_SRC := $(FAST_RESULTS)/src
 FAST_RTL := $(sort $(wildcard fast/rtl/*.sv))
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 FAST_PERIOD_NS := 0.833
 .PHONY: fast-src
 fast-src: $(FAST_RESULTS)/design.json
 
 $(FAST_RESULTS)/src.stamp: FORCE
-	$(call stamp,$(METAL_PATCHES) $(FAST_RTL) scripts/copy_design.py $(shell find $(METAL_COPY) -type f | sort),$(METAL_COPY) $(FAST_PERIOD_NS))
+	$(call stamp,$(METAL_PATCHES) $(FAST_PATCHES) $(FAST_RTL) scripts/copy_design.py $(shell find $(METAL_COPY) -type f | sort),$(METAL_COPY) $(FAST_PERIOD_NS))
 
 $(FAST_RESULTS)/design.json: $(FAST_RESULTS)/src.stamp
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
 	cp -r $(METAL_COPY) $(FAST_SRC)/
-	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
+	for patch in $(METAL_PATCHES) $(FAST_PATCHES); do patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
 	$(if $(FAST_RTL),cp $(FAST_RTL) $(FAST_SRC)/rtl/)
 	python3 scripts/copy_design.py $(FAST_SRC) --period-ns $(FAST_PERIOD_NS) \
 	  --add $(filter-out $(RTL_FILES),$(FAST_RTL:fast/%=%)) > $@.new && mv $@.new $@
@@ -391,7 +393,7 @@ abstract-compare: $(BASE_ABSTRACT) $(FAST_ABSTRACT)
 # The comparison must reject an abstract with another size and a moved pin.
 abstract-compare-cases:
 	@mkdir -p $(REPORTS)
-	! python3 scripts/compare_abstracts.py tests/cases/abstract_base.lef tests/cases/abstract_moved.lef \
+	! python3 scripts/compare_abstracts.py tests/cases/abstract/base.lef tests/cases/abstract/moved.lef \
 	  > $(REPORTS)/abstract_compare_cases.log 2>&1
 	@grep FAIL $(REPORTS)/abstract_compare_cases.log
 
