@@ -8,7 +8,8 @@ the plan added four cases that held (R1 to R4). A fifth, that the register
 files cannot write one component of a pair, did not: the register file has
 a write mask per bit. The release 1.1 section of the plan (spare cells
 and revision C) was reviewed the same way, with its cases worked from the
-RTL, the flow scripts and the run records (rows 13 to 17). Each row gives
+RTL, the flow scripts and the run records (rows 13 to 17), and so was
+the release 1.2 section (the faster grade, rows 18 to 22). Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Testbench runs are named by their plusargs in
 design.json, revision C's in its patched copy.
@@ -211,3 +212,77 @@ design.json, revision C's in its patched copy.
        chain.
      - the SE rule; the scan shift simulation through every chain
        (``make scan-shift``)
+   * - 18
+     - The Makefile reads every file in rtl/ and builds into
+       build/ginan_vs, and func.sdc sets 952 ps outright. A grade copy of
+       fma32 in rtl/ is a second module in the base's synthesis, a top
+       parameter with the grade as default makes the base synthesize the
+       grade's logic, and a wrapper that sets 833 ps and sources func.sdc
+       is reset to 952 ps.
+     - high
+     - The grade has its own design description, file list and build
+       folder: ``make fast-src`` writes revision C's patched copy with the
+       grade's modules from fast/rtl/ laid over it, and ``make GRADE=fast``
+       builds it in build/ginan_vs_fast with fast/grade.mk and
+       fast/flow.tcl. func.sdc takes the period from a variable with a
+       952 ps default, which constraints/func_fast.sdc sets to 833 ps. The
+       flow scripts read a grade's settings only through FLOW_SETTINGS,
+       which the base's build leaves empty.
+     - the base's synthesis, final DEF and revision B's and C's DEFs and
+       netlists rebuilt bit for bit as released after each change to the
+       shared scripts (run 13); ``make signoff`` over the four
+       configurations with the record checks of the three released ones
+   * - 19
+     - An anticipator that is one place short, or a moved register, gives
+       the grade registers with other next-state functions than the
+       base's, so a register-by-register proof against the base's RTL
+       reports counterexamples, and the plan's fallback never applies.
+     - medium
+     - The grade's netlist is proved against the grade's own RTL. A
+       changed unit is compared with the base's at its result outputs
+       across the same latency, by a sequential run where the checker
+       decides and otherwise by aimed vectors and random runs against the
+       model.
+     - ``make fast-equiv`` on the grade's final netlist. The grade closed
+       without an RTL change (run 13), so fast/rtl/ is empty and no unit
+       needed the comparison
+   * - 20
+     - At 833 ps both the scalar slot's E2 and E3 paths were thought to
+       need about 83 ps, with the scalar result due at edge 5, so moving
+       work from E2 to E3 only moves the miss; an anticipator in the FMA
+       needs a one-place correction in E4 that the plan did not charge.
+     - medium
+     - The cuts are planned from a report of every stage's slack at
+       833 ps (``make stage-slack``), and scalar work moves only where E1
+       or E4 have the slack.
+     - the stage slack report of the grade's first placement in
+       runs/13_fast_grade.rst: no stage below zero at placement (worst
+       +14.3 ps, lane 0 scalar E2), so no stage was cut
+   * - 21
+     - Routed utilization is 62.9% of the L's core against a limit of 65%,
+       about 815 um2, 8.5% of the standard-cell area, while anticipators in
+       four FMAs, sizing within 119 ps of the worst and hold buffers after
+       threshold swaps could pass that.
+     - medium
+     - A trial synthesis and placement at 833 ps gives the grade's area
+       before levers are chosen, and RTL cuts come ahead of sizing.
+     - the cell figures and the routed floorplan check of the grade
+       (``make signoff``: cell-figures-fast, floorplan-routed-fast), and
+       the area and threshold mix in runs/13_fast_grade.rst
+   * - 22
+     - Both pin placements may ship, but with 55% outside exp_ready keeps
+       346 ps inside at 833 ps, and it cannot be registered (finding 6). A
+       grade with the base's function also lacks revision C's HALT.
+     - medium
+     - The grade's function is revision C's, with revision C's bench and
+       model patches on the locked bench (and fast/tb.patch, which locks
+       the halt sweep's clocks at 833 ps). Revision B was tried on the
+       grade's first routed layout at 833 ps: the outputs missed by 54 ps
+       from x1 output registers, so the grade's output registers are x4,
+       and exp_ready into the enables is left at -13.6 ps on the final
+       layout, for the job that signs off revision B of the grade.
+     - the grade's bench with ``+test=halt`` and
+       ``+test=halt_recovery`` (sign-off's bench check of
+       signoff/ginan_vs_fast.toml, 16 of 16); the three trials' timing in
+       runs/13_fast_grade.rst. Revision B of the grade is not signed off
+

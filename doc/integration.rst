@@ -454,3 +454,53 @@ left.
 Revision B is not rebuilt on revision C in this release. Revision B leaves
 the spares and the CONTROL logic as the base has them, so the same
 metal-only stage would apply to its routed database on its own.
+
+Speed grades
+------------
+
+From release 1.2 the block comes in two speed grades. The base grade runs
+the core clock at 952 ps (1.05 GHz); the faster grade, ``ginan_vs_fast``,
+at 833 ps (1.2 GHz), both at SS with the same derates. The faster grade has
+revision C's function (HALT in CONTROL) and the base's outline, pins,
+layers, macro places and spare cells, so its abstract drops into the base's
+slot. Its masks are its own: a new mask set, not a metal change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 22 36
+
+   * - revision
+     - grade
+     - slot
+     - state
+   * - base
+     - 952 ps
+     - primitive assembler east of the south leg
+     - released (1.0, 1.1)
+   * - B
+     - 952 ps
+     - primitive assembler north of the west leg
+     - released (1.0, 1.1)
+   * - C
+     - 952 ps
+     - as the base
+     - released (1.1)
+   * - fast
+     - 833 ps
+     - as the base
+     - release 1.2
+   * - B of the faster grade
+     - 833 ps
+     - north of the west leg
+     - not built: a trial only (runs/13_fast_grade.rst)
+
+The faster grade's views are one set of their own, in
+``build/ginan_vs_fast/handoff/fast`` (``make fast-handoff``, read back by
+``make fast-handoff-check``), with the constraints ``ginan_vs_func.sdc``
+at 833 ps and ``ginan_vs_shift.sdc``. Its port budgets are the base's shares
+of the shorter period: attribute input and state load 333 ps, export
+375 ps, each counted from the block's mean clock arrival as in the base.
+A top that takes the faster grade must time it with the faster grade's
+views and budgets, and its scan chains are its own (the chain lengths of
+the grade's floorplan check).
+

@@ -1118,6 +1118,96 @@ Revision B is not rebuilt on revision C in this release. It would take the
 same stage on its own routed database, since the ECO leaves the spares and
 the CONTROL logic as they are.
 
+Faster grade
+------------
+
+Release 1.2 adds one speed grade, ``ginan_vs_fast``: the core clock at
+1.2 GHz (833 ps) at SS, 0.63 V, 100 C with the base's derates, hold at
+every corner, revision C's function, and the base's outline, pins, macro
+places and spare cells, so that its abstract drops into the base's slot.
+Every other limit is the base's: uncertainty 29 ps setup and 8 ps hold,
+port budgets as the same shares of the period (attribute input and state
+load 40%, 333 ps; export 45%, 375 ps), ring clock and scan shift at
+100 MHz, SLVT at most 25% of cells, drop at most 3% per rail, signals on M1
+to M7. The limits are in signoff/ginan_vs_fast.limits.toml.
+
+Build
+~~~~~
+
+The base, revision B and revision C stay as released, so the grade builds
+apart from them (design-review finding 18):
+
+* ``make fast-src`` copies the RTL, bench, model and cases to
+  ``build/ginan_vs_fast/src``, applies revision C's three patches and the
+  grade's bench patch (``fast/tb.patch``), lays the grade's own modules
+  from ``fast/rtl/`` over the copy and writes the
+  grade's design description, whose workload run takes ``+period_ns=0.833``
+  so that the power window counts 833 ps cycles. fast/rtl/ is empty: the
+  grade closed without an RTL change, so its RTL is revision C's.
+* ``make fast-place``, ``fast-final`` and the like run the flow with
+  ``GRADE=fast`` (``fast/grade.mk``): its own build folder, the functional
+  constraints ``constraints/func_fast.sdc``, which set the period variable
+  of func.sdc to 833 ps (952 ps is its default), and the flow settings
+  ``fast/flow.tcl``, which every stage reads. The base's build names no
+  settings file, and each setting defaults to the base's value.
+
+Closing 83 ps
+~~~~~~~~~~~~~
+
+The base closes with +36.2 ps at 952 ps, so at 833 ps its worst logic was
+expected about 83 ps short. The first run took revision C's RTL and the
+released flow to placement at 833 ps and reported every stage's slack
+(``make stage-slack``; runs/13_fast_grade.rst). Synthesis and repair at the
+shorter period already used the slower paths' share of SLVT: no stage was
+below zero at placement, the worst being lane 0's scalar E2 at +14.3 ps,
+with 17.2% SLVT. The levers of the plan were chosen from the routed
+layouts that followed, each at the cause the paths showed:
+
+* RTL: none. No slot stage was short of time once synthesis mapped for
+  833 ps, so neither an anticipator in E2 nor a move of scalar work was
+  needed, and the eight-cycle loop is unchanged.
+* Clock: the one stage short of time on the first routed layout was lane
+  1's read and collect, a register-file read followed by the collector's OR
+  tree across lane 1's columns, while the macros' own inputs kept some
+  100 ps. The macros' early branch therefore leads the registers by 55 ps
+  at FF in the grade (35 ps in the base), which moves time at SS from the
+  macro inputs to their reads. Hold into the macros gains the same.
+* Threshold and sizing: left to synthesis and repair within the 25% SLVT
+  bound, which the cell figures check.
+* Export port: the output registers are x4 scan flops for revision B
+  (below), set after global placement, and no setup repair of the grade
+  sizes a cell down, so that they stay so.
+
+The grade's pins stand where the base's do. The pin placer would place
+them anew for the grade's netlist (it moved 429 of 463 on the first
+layouts), so the grade's floorplan takes them from ``fast/pins.txt``, which
+``scripts/pin_places.py`` wrote from the base's floorplan, and ``make
+abstract-compare`` holds the grade's abstract to the base's: outline,
+pins, layers, shapes and obstructions.
+
+Revision B of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With 55% of the period outside, exp_ready keeps 346 ps inside the block at
+833 ps. Revision B's ECO ran as a trial on the grade's first routed layout
+(``make GRADE=fast eco``, constraints/func_eco_fast.sdc) and on the
+grade's later layouts; runs/13_fast_grade.rst has the three. On the first, the
+export outputs missed by 54 ps after the fix stage, each output register an
+x1 flop at 150 ps of clock-to-output, and exp_ready's path into the enables
+carried the base layout's hold buffers: the export registers' clock is
+about 50 ps early at SS and about 50 ps late at FF against the reference
+register of the port budgets, so at FF exp_ready needs hold delay, which
+costs about three times as much at SS. The grade's output registers are
+therefore x4, which took the outputs from -54 ps to passing; exp_ready into
+the enables stays at -13.6 ps on the final layout, about what the plan
+estimated. Signing off revision B of the grade is a later job.
+
+The grade's bench runs every run at 833 ps, as sign-off gives the design
+description's period to each. Revision C's halt sweep locks the ring clock
+to ten clk cycles, but the bench's clocks step in half periods rounded to
+whole ps, which drift apart at 833 ps; ``fast/tb.patch`` measures clk's
+period in the run and locks the ring to it.
+
 Sign-off
 --------
 
@@ -1135,8 +1225,16 @@ Sign-off
      - func_eco, shift_eco
      - revision B on the routed base, with a [frozen] table and its own
        budgets
+   * - signoff/ginan_vs_metal.toml
+     - func, shift
+     - revision C in metal on the base's spares, with a [frozen] table
+   * - signoff/ginan_vs_fast.toml
+     - func, shift
+     - the faster grade at 833 ps, with its own limits
 
-Both include the specification's limits, signoff/ginan_vs.limits.toml. The
+The first three include the specification's limits,
+signoff/ginan_vs.limits.toml, and the grade its own,
+signoff/ginan_vs_fast.limits.toml. The
 workload run of the testbench prints ``FIGURE vertex_cycles_per_bundle X``,
 the steady-state cycles per vertex divided by the program's bundle count N,
 which must be at most 1.0. Our own scripts measure utilization over the L,
