@@ -1,8 +1,8 @@
 """Prints the design description of a patched copy, with its RTL, bench and model paths under the copy's folder.
 
-A speed grade's copy also gets its core clock period, which the bench's workload run takes as +period_ns so that the
-power window counts the grade's cycles, and the grade's own modules that the released RTL lacks (--add), which go
-ahead of the top's file.
+A speed grade's copy also gets its core clock period, which sign-off gives every run of the bench as +period_ns, so
+that the workload's power window counts the grade's cycles, and the grade's own modules that the released RTL lacks
+(--add), which go ahead of the top's file.
 """
 import argparse
 import json
@@ -35,10 +35,6 @@ if args.period_ns is not None:
     if len(core) != 1:
         sys.exit("FAIL the design description has no single core clock")
     core[0]["period_ns"] = core[0]["target_ns"] = args.period_ns
-    workload = [i for i, run in enumerate(design["bench"]["plusargs"]) if run.split()[0] == "+test=workload"]
-    if len(workload) != 1:
-        sys.exit("FAIL the bench has no single workload run")
-    design["bench"]["plusargs"][workload[0]] += f" +period_ns={args.period_ns}"
 for path in design["files"] + design["bench"]["files"] + [design["model"]]:
     if not os.path.exists(path):
         sys.exit(f"FAIL {path} is missing from the copy")
