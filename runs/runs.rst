@@ -180,3 +180,39 @@ the first column.
      - 0
      - 0
      - 24,180
+   * - 13_fast_grade (first run, 833 ps)
+     - effe687
+     - placement; routed, sign-off --only slack
+     - +14.3 placed, +4.6 sign-off
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 23,847 placed
+   * - 13_fast_grade (attempt 1, macro lead)
+     - 0a14502
+     - GDS, sign-off --only slack
+     - +6.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 
+   * - 13_fast_grade (attempt 3, x4 export registers)
+     - 0a14502
+     - GDS, sign-off --only slack
+     - +27.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 24,368
+   * - 13_fast_grade (final layout, the base's pins)
+     - cf97733
+     - GDS, whole sign-off with --record
+     - +29.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 24,339

@@ -52,3 +52,22 @@ ginan_vs-metal,setup_slack_ns,0.036163
 ginan_vs-metal,synth_cells,56922
 ginan_vs-metal,timed_endpoints,49202
 ginan_vs-metal,wire_length_um,742273
+ginan_vs_fast,bench_cycles,1291
+ginan_vs_fast,bench_halt_earliest_launch_cycles,5
+ginan_vs_fast,bench_halt_run_low_cycles,4
+ginan_vs_fast,bench_steady_from_ns,319.5
+ginan_vs_fast,bench_steady_to_ns,985
+ginan_vs_fast,bench_vertex_cycles_per_bundle,1
+ginan_vs_fast,cell_area_um2,9732.75
+ginan_vs_fast,core_area_um2,48708.9
+ginan_vs_fast,die_area_um2,49726
+ginan_vs_fast,excepted_endpoints,136
+ginan_vs_fast,exceptions,20
+ginan_vs_fast,hold_slack_ns,0.0109
+ginan_vs_fast,max_delays_ns,10.833
+ginan_vs_fast,period_ns,0.833
+ginan_vs_fast,power_mw,189.959
+ginan_vs_fast,setup_slack_ns,0.029252
+ginan_vs_fast,synth_cells,57570
+ginan_vs_fast,timed_endpoints,49204
+ginan_vs_fast,wire_length_um,777467
