@@ -230,7 +230,7 @@ design.json, revision C's in its patched copy.
        which the base's build leaves empty.
      - the base's synthesis, final DEF and revision B's and C's DEFs and
        netlists rebuilt bit for bit as released after each change to the
-       shared scripts (run 13); ``make signoff`` over the four
+       common flow scripts (run 13); ``make signoff`` over the four
        configurations with the record checks of the three released ones
    * - 19
      - An anticipator that is one place short, or a moved register, gives

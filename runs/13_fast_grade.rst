@@ -356,6 +356,26 @@ estimate for the path was -13 ps; the trial on the final layout gives
 -13.6 ps, which is where signing off revision B of the grade, a later job,
 starts. The x4 output registers took the outputs from -54 ps to passing.
 
+The released revisions
+----------------------
+
+func.sdc, flow/setup.tcl, flow/floorplan.tcl, flow/place.tcl,
+flow/clock.tcl, flow/route.tcl and flow/handoff.tcl changed for the grade.
+After each change the base was rebuilt in the working build folder (eight
+threads), and after the last ones revisions B and C too, and each file was
+compared by its SHA-256 with the builds of release 1.1:
+
+.. code-block:: text
+
+   build/ginan_vs/1_synth.v          d73388fc6bb3cabd  same
+   build/ginan_vs/2_floorplan.def    cd2614a6f9fbc781  same
+   build/ginan_vs/6_final.def        ceed1151155bb306  same
+   build/ginan_vs_eco/eco.def        cdc96909771ee12a  same
+   build/ginan_vs_eco/eco.v          4888cbedbf135030  same
+   build/ginan_vs_metal/1_synth.v    5dc8a2dfa3f22c86  same
+   build/ginan_vs_metal/metal.def    a786998b4284f48b  same
+   build/ginan_vs_metal/metal.v      4deaf9fe943dbc28  same
+
 Sign-off of the grade
 ---------------------
 
