@@ -30,7 +30,7 @@ skid registers directly.
      - in
      - 1
      -
-     - core clock, 0.952 ns
+     - core clock, 0.952 ns (0.833 ns in the faster grade)
    * - rst_n
      - in
      - 1
