@@ -500,7 +500,8 @@ proc clock_port {inst} {
   }
   return ""
 }
-# The next scan flop or scan port behind a net, through buffers and inverters only.
+# The next scan flop or scan port behind a net, through buffers and inverters only (repair also uses the clock
+# inverters CKINVDC as buffers on scan links).
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -517,7 +518,7 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$iterm isInputSignal]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
