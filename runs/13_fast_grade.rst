@@ -461,3 +461,47 @@ Figures beside the base
    * - wire length
      - 742,129 um
      - 777,467 um
+
+Release run
+-----------
+
+``SIGNOFF_FLAGS=--release SIGNOFF_SIDE_BY_SIDE=2 make signoff`` in a clean
+clone of commit 9aed8e7, with the lock copied in; commit d2e3974 (the
+grade's record row and this record, nothing else) was pulled into the
+clone while its project checks ran, before the whole runs started. It took
+153 minutes:
+
+.. code-block:: text
+
+   pass  flow             worst setup slack at the slow corner: 30.1 ps; worst hold slack at the fast corner: 13.0 ps (7 min)
+   pass  eco              revision adds 231 repeaters and moves 131 port buffers; worst setup slack at the slow corner: 17.9 ps; ...
+   pass  metal            after: worst setup slack at the slow corner 30.1 ps; after: worst hold slack at the fast corner 13.0 ps
+   pass  flow-fast        worst setup slack at the slow corner: 23.2 ps; worst hold slack at the fast corner: 11.6 ps (6 min)
+   pass  scan-shift-fast  18 passed, 0 failed
+   pass  cell-figures-fast SLVT share 15.2% of standard cells, at most 25%; utilization 63.3% over the L, within 0% to 65%
+   pass  clock-SS-fast    clock report SS: clk insertion 397.5 ps skew 29.6 ps, ring_clk insertion 98.4 ps skew 4.1 ps
+   pass  clock-FF-fast    clock report FF: clk insertion 216.8 ps skew 24.3 ps, ring_clk insertion 50.2 ps skew 3.5 ps
+   pass  floorplan-fast   utilization 62.0% over the L's core of 38764 um2, placed; floorplan check: passed
+   FAIL  floorplan-routed-fast utilization 63.3% over the L's core of 38764 um2, routed; floorplan check: 1 failures
+   pass  equiv-fast       Verdict: EQUIVALENT (exit 0)
+   pass  handoff-fast     none of 49 layers reaches into the notch; ... LEF signal pins: 463; ...
+   pass  abstract-fast    the grade's abstract has the base's outline, pins, layers, shapes and obstructions
+   pass  signoff          SIGNOFF PASS ginan_vs: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults
+   pass  signoff-metal    SIGNOFF PASS ginan_vs-metal: 30 passed;  not applicable: antenna, rebuilt, levels, faults
+   pass  signoff-eco      SIGNOFF PASS ginan_vs-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults
+   pass  signoff-fast     SIGNOFF PASS ginan_vs_fast: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults
+   30 passed, 1 failed
+
+The other items of the base, revision B and revision C passed with the
+figures of run 12. The clone's final DEFs of all four equal the working
+builds' by hash, and every figure that the four whole runs report equals
+its row in runs/signoff.csv. The failed item was the grade's routed
+floorplan check: "chain 4 branches or breaks after
+lane_gen[1].u_lane.u_vec4_slot.first_component.e3_base_exponent[3]". That
+flop's QN drives a CKINVDCx20 that setup repair put on the scan link, and
+the check's chain trace passed buffers and inverters named BUF, HB and INV
+only; the scan shift simulation of the same netlist shifted all 17 chains.
+Commit 9fcdb53 lets the trace pass CKINVDC too; pulled into the same
+clone, ``make fast-check-routed`` then passed (17 chains, 601 to 603 flops
+on clk and 145 on ring_clk), and ``make check-cases`` still fails every bad
+floorplan.

@@ -216,3 +216,12 @@ the first column.
      - 0
      - 0
      - 24,339
+   * - 13_fast_grade (make signoff, --release)
+     - 9aed8e7
+     - clean checkout, three revisions and the grade, whole runs with the release bars
+     - +36.2, +35.8, +36.2, +29.3
+     - 0
+     - +13.1, +10.9
+     - 0
+     - 0
+     - 24,180; 24,339
