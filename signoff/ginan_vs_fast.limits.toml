@@ -39,15 +39,18 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# attribute input and export bind in the grade's own mode only; its revision B states its own
 [[timing.port]]
 name = ["attr_*"]
-modes = ["func*"]
+modes = ["func"]
+optional = true
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["exp_*"]
-modes = ["func*"]
+modes = ["func"]
+optional = true
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
