@@ -315,6 +315,14 @@ LIB_FILES_SS := $(SLOW_LIB_FILES)
 LIB_FILES_FF := $(FAST_LIB_FILES)
 LIB_FILES_TT := $(TYPICAL_LIB_FILES)
 
+# The clk period that the read-back expects: the build's design description's in a functional mode, scan shift's in
+# a shift mode.
+SHIFT_PERIOD_PS := 10000
+handoff_clock_ps = $(shell python3 -c 'import json, sys; \
+  print(*[round(clock["period_ns"] * 1000) for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' \
+  $(HANDOFF_DESCRIPTION))
+handoff_period = $(if $(filter shift%,$(1)),$(SHIFT_PERIOD_PS),$(handoff_clock_ps))
+
 # Arguments: the revision, its results folder, its final stage and its modes. The first mode gives the timing views.
 define handoff_views
 handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(4:%=_%.sdc))
@@ -344,7 +352,8 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.lib: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $
 
 # READ-BACK
 # The layout and the abstract must leave the notch free. The abstract and every corner's timing view are read into the
-# router, the netlist is held against the extraction, and each mode's constraints go into the timer with both.
+# router, the netlist is held against the extraction, and each mode's constraints go into the timer with both, where
+# clk must run at the mode's period.
 handoff-check-$(1): handoff-check-$(1)-views $(4:%=handoff-check-$(1)-%)
 
 handoff-check-$(1)-views: handoff-$(1)
@@ -362,14 +371,18 @@ handoff-check-$(1)-%: $(HANDOFF)/$(1)/$(DESIGN)_%.sdc $(HANDOFF)/$(1)/$(DESIGN).
 	DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(DESIGN).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN).spef \
 	  HANDOFF_SDC=$$< $(PNR_CMD) scripts/check_constraints.tcl > $(HANDOFF_LOGS)/$(1)/check_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)/check_$$*.log; exit 1; }
-	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/$(1)/check_$$*.log
+	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/$(1)/check_$$*.log --period clk=$$(call handoff_period,$$*)
 endef
 
-# Revision B's and C's views are made once their stages have run. The faster grade's build makes the grade's alone.
+# Revision B's and C's views are made once their stages have run. The faster grade's build makes the grade's alone,
+# its revision B's from the ECO on the grade's layout.
 ifeq ($(GRADE),fast)
-HANDOFF_REVISIONS := fast
+HANDOFF_DESCRIPTION := $(FAST_RESULTS)/design.json
+HANDOFF_REVISIONS := fast $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b)
 $(eval $(call handoff_views,fast,$(RESULTS),6_final,func shift))
+$(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
 else
+HANDOFF_DESCRIPTION := design.json
 HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b) \
   $(if $(wildcard $(METAL_RESULTS)/metal.odb),revision_c)
 $(eval $(call handoff_views,base,$(RESULTS),6_final,func shift))
@@ -386,8 +399,14 @@ $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
 # The faster grade drops into the base's slot: its abstract must have the base's outline, pins and obstructions.
 BASE_ABSTRACT := build/$(DESIGN)/handoff/base/$(DESIGN).lef
 FAST_ABSTRACT := build/$(DESIGN)_fast/handoff/fast/$(DESIGN).lef
-.PHONY: abstract-compare abstract-compare-cases
+.PHONY: abstract-compare abstract-compare-eco abstract-compare-cases
 abstract-compare: $(BASE_ABSTRACT) $(FAST_ABSTRACT)
+	python3 scripts/compare_abstracts.py $^
+
+# The grade's revision B drops into revision B's slot in the same way.
+BASE_ECO_ABSTRACT := build/$(DESIGN)/handoff/revision_b/$(DESIGN).lef
+FAST_ECO_ABSTRACT := build/$(DESIGN)_fast/handoff/revision_b/$(DESIGN).lef
+abstract-compare-eco: $(BASE_ECO_ABSTRACT) $(FAST_ECO_ABSTRACT)
 	python3 scripts/compare_abstracts.py $^
 
 # The comparison must reject an abstract with another size and a moved pin.
@@ -398,7 +417,9 @@ abstract-compare-cases:
 	@grep FAIL $(REPORTS)/abstract_compare_cases.log
 
 # Each read-back must reject its own bad case: a wire in the notch, pins missing on either side and obstructions in the
-# notch, a net without parasitics, and constraints that name objects the netlist lacks.
+# notch, a net without parasitics, constraints that name objects the netlist lacks, and clean constraints whose clk
+# runs at the base's 952 ps where the grade's 833 ps is expected. The same constraints must pass at 952 ps, so that
+# the period alone fails them.
 CASES := tests/cases
 handoff-check-cases:
 	@mkdir -p $(HANDOFF_LOGS)
@@ -411,8 +432,16 @@ handoff-check-cases:
 	@grep FAIL $(HANDOFF_LOGS)/cases_nets.log
 	DESIGN=$(DESIGN) HANDOFF_NETLIST=$(CASES)/handoff_bad.v HANDOFF_SDC=$(CASES)/handoff_bad.sdc \
 	  $(PNR_CMD) scripts/check_constraints.tcl > $(HANDOFF_LOGS)/cases_timer.log 2>&1
-	! python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/cases_timer.log > $(HANDOFF_LOGS)/cases_constraints.log 2>&1
+	! python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/cases_timer.log --period clk=952 \
+	  > $(HANDOFF_LOGS)/cases_constraints.log 2>&1
 	@grep FAIL $(HANDOFF_LOGS)/cases_constraints.log
+	DESIGN=$(DESIGN) HANDOFF_NETLIST=$(CASES)/handoff_bad.v HANDOFF_SDC=$(CASES)/handoff_period.sdc \
+	  $(PNR_CMD) scripts/check_constraints.tcl > $(HANDOFF_LOGS)/cases_period_timer.log 2>&1
+	python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/cases_period_timer.log --period clk=952 \
+	  > $(HANDOFF_LOGS)/cases_period_same.log 2>&1 || { cat $(HANDOFF_LOGS)/cases_period_same.log; exit 1; }
+	! python3 scripts/check_handoff.py timer $(HANDOFF_LOGS)/cases_period_timer.log --period clk=833 \
+	  > $(HANDOFF_LOGS)/cases_period.log 2>&1
+	@grep FAIL $(HANDOFF_LOGS)/cases_period.log
 
 # EQUIVALENCE
 # The last netlist of the flow is proved equal to the RTL.

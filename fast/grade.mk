@@ -14,6 +14,9 @@ SIGNOFF_CONFIG := signoff/ginan_vs_fast.toml
 ECO_SDC := constraints/func_eco_fast.sdc
 # The hand-off views' functional constraints.
 export HANDOFF_SDC_func := constraints/func_fast.sdc
+# Revision B's, since func_eco.sdc runs clk at the base's 952 ps.
+export HANDOFF_SDC_func_eco := constraints/func_eco_fast.sdc
+export HANDOFF_SDC_shift_eco := constraints/shift_eco.sdc
 # The flow's settings for the grade, read by every stage.
 FLOW_SETTINGS := fast/flow.tcl
 # Files that the settings read, which the stage stamps hash too.

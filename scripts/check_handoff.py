@@ -234,9 +234,43 @@ def check_nets(arguments):
 
 
 # TIMER LOG
-# The constraints read-back passes only if the log shows no warning or error while the constraints are read, and both
-# worst slack lines after. Later warnings, such as those of the libraries once timing starts, are shown as notes.
+# The constraints read-back passes only if the log shows no warning or error while the constraints are read, each
+# expected clock at its period, and both worst slack lines after. Later warnings, such as those of the libraries once
+# timing starts, are shown as notes.
 WARNING = re.compile(r"\b(WARNING|ERROR)\b|^Error")
+CLOCK = re.compile(r"(\S+) (\d+(?:\.\d+)?) ps$")
+
+
+def expected_period(text):
+    match = re.fullmatch(r"([^=\s]+)=(\d+(?:\.\d+)?)", text)
+    if not match or float(match.group(2)) <= 0:
+        raise argparse.ArgumentTypeError(f"'{text}' is not CLOCK=PS with a period above 0")
+    return match.group(1), float(match.group(2))
+
+
+def check_clocks(lines, log, expected):
+    found = [line for line in lines if line.startswith("clocks:")]
+    if len(found) != 1:
+        print(f"FAIL {len(found)} clocks lines in {log}, one expected")
+        return 1
+    print(found[0])
+    periods = {}
+    for entry in found[0][len("clocks:"):].split(","):
+        match = CLOCK.fullmatch(entry.strip())
+        if not match:
+            print(f"FAIL cannot read '{entry.strip()}' as a clock and its period")
+            return 1
+        periods[match.group(1)] = float(match.group(2))
+    failures = 0
+    # The log gives periods in whole ps, so a period counts as the same within half a ps.
+    for clock, period in expected:
+        if clock not in periods:
+            print(f"FAIL clock {clock} is missing from the constraints, {period:g} ps expected")
+            failures += 1
+        elif abs(periods[clock] - period) > 0.5:
+            print(f"FAIL clock {clock} at {periods[clock]:g} ps in the constraints, {period:g} ps expected")
+            failures += 1
+    return failures
 
 
 def check_timer(arguments):
@@ -254,6 +288,7 @@ def check_timer(arguments):
     notes = [line for line in lines[end:] if WARNING.search(line)]
     for line in notes:
         print(f"note {line.strip()}")
+    failures += check_clocks(lines[end:], arguments.log, arguments.period)
     slacks = [line for line in lines[end:] if re.match(r"worst (setup|hold) slack at the \w+ corner: -?[\d.]+ ps$", line)]
     for line in slacks:
         print(line)
@@ -262,7 +297,8 @@ def check_timer(arguments):
         failures += 1
     if failures:
         return 1
-    print(f"ok   {lines[start][len('constraints from '):]} reads with no warning")
+    periods = ", ".join(f"{clock} at {period:g} ps" for clock, period in arguments.period)
+    print(f"ok   {lines[start][len('constraints from '):]} reads with no warning, {periods}")
     return 0
 
 
@@ -275,6 +311,8 @@ def main():
     nets.add_argument("--show", type=int, default=20, help="failing nets to print (default 20)")
     timer = commands.add_parser("timer", help="the timer's log of the constraints read-back")
     timer.add_argument("log")
+    timer.add_argument("--period", type=expected_period, action="append", required=True, metavar="CLOCK=PS",
+                       help="a clock's expected period in ps, once a clock")
     arguments = parser.parse_args()
     try:
         return check_nets(arguments) if arguments.command == "nets" else check_timer(arguments)

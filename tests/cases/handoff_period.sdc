@@ -1,0 +1,6 @@
+create_clock -name clk -period 952 [get_ports clk]
+set_input_delay -max 380 -clock clk [get_ports a]
+set_input_delay -min 0 -clock clk [get_ports a]
+set_output_delay -max 380 -clock clk [get_ports y]
+set_output_delay -min 0 -clock clk [get_ports y]
+set_load 4 [get_ports y]
