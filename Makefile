@@ -154,14 +154,18 @@ ECO_REPORTS := $(ECO_RESULTS)/reports
 .PHONY: eco eco-report eco-report-cases eco-equiv
 eco: $(ECO_RESULTS)/eco.gds
 
-$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl $(ECO_SDC) constraints/func_eco.sdc constraints/func.sdc
+# A grade's build may name its own ECO settings (ECO_SETTINGS); the base's names none. The settings of its flow
+# (FLOW_SETTINGS, FLOW_INPUTS) are read by every script too, so all of them are inputs here.
+ECO_SETTINGS ?=
+$(ECO_RESULTS)/eco_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/setup.tcl $(ECO_SDC) constraints/func_eco.sdc constraints/func.sdc \
+  $(ECO_SETTINGS) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 	@mkdir -p $(ECO_REPORTS)
-	DB_IN=$< SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	DB_IN=$< SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_SETTINGS=$(ECO_SETTINGS) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
-	@grep -E "^(revision|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
+	@grep -E "^(revision|hold buffers|export registers|exp_ready route|enable gate|repair may|rerouting|router violations|worst)" $(ECO_REPORTS)/eco.log
 
 # The new wires crowd their neighbours, so the routed revision goes through the fix stage on its own extraction.
-$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl $(ECO_SDC)
+$(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco_route.odb flow/fix.tcl flow/setup.tcl $(ECO_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 	DB_IN=$< FIX_STAGE=eco SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	  FIX_SPEF_SLOW=$(ECO_RESULTS)/eco_route.spef FIX_SPEF_FAST=$(ECO_RESULTS)/eco_route.spef \
 	  $(PNR_CMD) flow/fix.tcl > $(ECO_REPORTS)/eco_fix.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_fix.log; exit 1; }
@@ -187,6 +191,26 @@ eco-report-cases:
 eco-equiv: $(ECO_RESULTS)/eco.v
 	$(EQUIV_CMD) $< $(ECO_RESULTS)/equiv > $(ECO_REPORTS)/equiv.log 2>&1 || { tail -20 $(ECO_REPORTS)/equiv.log; exit 1; }
 	@tail -3 $(ECO_REPORTS)/equiv.log
+
+# The revision's timing on sign-off's extraction, one corner a session: the clock arrivals of the registers that
+# exp_ready enables against the core's mean, and the worst slack from exp_ready, to the export outputs and overall.
+ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_RC := build/signoff/eco_rc$(GRADE_SUFFIX)
+EXPORT_DEF ?= $(ECO_RESULTS)/eco.def
+EXPORT_RC ?= $(ECO_RC)
+EXPORT_SDC ?= $(ECO_SDC)
+.PHONY: export-timing export-timing-SS export-timing-FF
+$(ECO_RC)/parasitics/SS.spef: $(ECO_RESULTS)/eco.def
+	signoff run $(ECO_SIGNOFF_CONFIG) --only parasitics --out $(ECO_RC) -j $(THREADS) > $(ECO_REPORTS)/eco_rc.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_rc.log; exit 1; }
+$(ECO_RC)/parasitics/FF.spef: $(ECO_RC)/parasitics/SS.spef ;
+
+export-timing: export-timing-SS export-timing-FF
+export-timing-SS export-timing-FF: export-timing-%: $(EXPORT_DEF) $(EXPORT_RC)/parasitics/%.spef scripts/export_timing.tcl
+	@mkdir -p $(ECO_REPORTS)
+	DEF_IN=$(EXPORT_DEF) SPEF_IN=$(EXPORT_RC)/parasitics/$*.spef SDC_FILE=$(EXPORT_SDC) EXPORT_CORNER=$* \
+	  $(PNR_CMD) scripts/export_timing.tcl > $(ECO_REPORTS)/export_timing_$*.log 2>&1 \
+	  || { tail -20 $(ECO_REPORTS)/export_timing_$*.log; exit 1; }
+	@grep -E "^(export timing|arrival|worst)" $(ECO_REPORTS)/export_timing_$*.log
 
 # REVISION C
 # A functional change in metal only. The patches in eco/revision_c/ are applied to a copy of the RTL, testbench and
@@ -550,8 +574,21 @@ path-groups-cases:
 	  $(CHECK_CMD) scripts/path_groups.tcl > $(REPORTS)/path_groups_cases.log 2>&1
 	@grep "^FAIL 2 unconstrained endpoints" $(REPORTS)/path_groups_cases.log
 
+# RELEASED FILES
+# The files of the released configurations that a later release must rebuild bit for bit. make released-hashes writes
+# the list from the current builds, which is done only at a release; make released-check compares the builds with it.
+RELEASED_FILES := build/ginan_vs/1_synth.v build/ginan_vs/6_final.def build/ginan_vs_eco/eco.def build/ginan_vs_eco/eco.v \
+  build/ginan_vs_metal/metal.def build/ginan_vs_metal/metal.v build/ginan_vs_fast/6_final.def
+RELEASED_HASHES := runs/released.sha256
+.PHONY: released-hashes released-check
+released-hashes:
+	sha256sum $(RELEASED_FILES) > $(RELEASED_HASHES)
+
+released-check:
+	sha256sum --check --strict $(RELEASED_HASHES)
+
 # SIGN-OFF
-# Builds the three revisions to GDS, runs the project's own checks on them, then each whole sign-off run,
+# Builds the five configurations to GDS, runs the project's own checks on them, then each whole sign-off run,
 # SIGNOFF_SIDE_BY_SIDE at a time, with SIGNOFF_FLAGS (such as --release) given to each. One line an item, and a
 # pass/fail count at the end.
 SIGNOFF_JOBS ?= 5

@@ -12,6 +12,8 @@ SDC_SOURCES := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/ginan_vs_fast.toml
 # Revision B's trial on the grade's routed layout, at the grade's period with revision B's budgets.
 ECO_SDC := constraints/func_eco_fast.sdc
+ECO_SIGNOFF_CONFIG := signoff/ginan_vs_fast_eco.toml
+ECO_SETTINGS := fast/eco.tcl
 # The hand-off views' functional constraints.
 export HANDOFF_SDC_func := constraints/func_fast.sdc
 # Revision B's, since func_eco.sdc runs clk at the base's 952 ps.

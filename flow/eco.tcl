@@ -6,6 +6,23 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 
+# SETTINGS
+# The exp_ready route takes the revision's repeater and spacing, and keeps every hold buffer of the base on its way,
+# unless the build names a file of its own ECO settings (ECO_SETTINGS), which the faster grade's build does; the base's
+# names none, so its revision B comes out as before.
+set spacing 150.0
+set repeater BUFx12f_ASAP7_75t_L
+set ::ready_spacing $spacing
+set ::ready_repeater $repeater
+set ::ready_hold_removal 0
+set ::ready_kept 0
+set ::export_register_flavour ""
+set ::ready_clusters 1
+set ::ready_cluster_inverter INVx4_ASAP7_75t_SL
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+  source $::env(ECO_SETTINGS)
+}
+
 # BASE
 # Every cell that still stands as in the base is locked around legalization, and kept from repair but for the cells
 # that the revision opens. Fillers come out now and go in again before detailed routing.
@@ -38,6 +55,52 @@ proc unlock_base {} {
   }
 }
 global_route -start_incremental
+
+# HOLD BUFFERS ON EXP_READY
+# With the setting, the hold buffers that the base's layout put in exp_ready's fan-out, for the base's short route
+# from its pin, come out; the fix stage adds hold delay back where the fast corner still needs it after the new
+# route. The nets that they joined are routed again.
+set ready_merged {}
+set ready_removed {}
+if {$::ready_hold_removal} {
+  foreach cell [get_fanout -from [get_ports exp_ready] -only_cells] {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match hold* $name]} {
+      lappend ready_removed $name
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend ready_merged [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $ready_removed]} {
+    remove_buffers {*}$ready_removed
+  }
+  puts "hold buffers removed from exp_ready's fan-out: [llength $ready_removed] $ready_removed"
+}
+
+# EXPORT REGISTERS
+# With the setting, the registers that exp_ready enables and those that drive the export outputs take another
+# threshold flavour of the same cell, in place: the same footprint and pins on the same clock net.
+set swapped_registers {}
+if {$::export_register_flavour ne ""} {
+  set registers [concat [get_fanout -from [get_ports exp_ready] -endpoints_only -only_cells] \
+                   [get_fanin -to [get_ports {exp_valid exp_last exp_data[*]}] -startpoints_only -only_cells]]
+  foreach cell $registers {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [lsearch -exact $swapped_registers $inst] >= 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] && $flavour ne $::export_register_flavour} {
+      replace_cell [$inst getName] $stem$::export_register_flavour
+      lappend swapped_registers $inst
+    }
+  }
+  puts "export registers swapped to flavour $::export_register_flavour: [llength $swapped_registers]"
+}
 
 # GEOMETRY
 # The corridor is the pair of soft blockages that the floorplan left free: a band south of the notch and a riser at
@@ -142,8 +205,6 @@ proc centre {inst} {
 # A route from the export port runs north to the corridor band, west under the notch, north up the riser and along
 # the north edge to its pin. Repeaters stand at equal steps of at most 150 um along it. Repair keeps them, and sizes
 # the cells at either end of the chain around them.
-set spacing 150.0
-set repeater BUFx12f_ASAP7_75t_L
 proc route_points {east_x east_y pin_x pin_y} {
   global band_y riser_x
   return [list [list $east_x $east_y] [list $east_x $band_y] [list $riser_x $band_y] [list $riser_x $pin_y] \
@@ -168,8 +229,10 @@ proc point_along {points distance} {
   }
   return [lindex $points end]
 }
-proc step_distances {length} {
-  global spacing
+proc step_distances {length {spacing ""}} {
+  if {$spacing eq ""} {
+    set spacing $::spacing
+  }
   set count [expr {int(ceil($length / $spacing)) - 1}]
   set distances {}
   for {set k 1} {$k <= $count} {incr k} {
@@ -179,8 +242,10 @@ proc step_distances {length} {
 }
 
 # Inserts repeaters ahead of the load pin at the given distances along the route, the one nearest the load first.
-proc add_repeaters {load points distances name} {
-  global repeater
+proc add_repeaters {load points distances name {repeater ""}} {
+  if {$repeater eq ""} {
+    set repeater $::repeater
+  }
   set added {}
   foreach distance $distances {
     set location [point_along $points $distance]
@@ -225,7 +290,7 @@ foreach name $export {
 # The exp_ready port buffer becomes a repeater, kept out of repair so that the port keeps a buffer. Its chain ends in
 # one repeater beside the cells that the port buffer drove in the base.
 set ready_buffer [port_buffer exp_ready]
-replace_cell [$ready_buffer getName] $repeater
+replace_cell [$ready_buffer getName] $::ready_repeater
 set output [signal_iterm $ready_buffer 1]
 set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set east_x 0.0
@@ -236,11 +301,133 @@ foreach iterm $loads {
   set east_y [expr {$east_y + $y / [llength $loads]}]
 }
 set points [route_points $east_x $east_y [dict get $pin_x exp_ready] $row_y]
-set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [[$output getNet] getName] \
+set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $::ready_repeater -net [[$output getNet] getName] \
                                  -location [list $east_x $east_y] -buffer_name eco_ready -net_name eco_ready_net]]
 lappend added $last
-lappend added {*}[add_repeaters [$last getName]/A $points [step_distances [route_length $points]] ready]
+set ready_chain [concat [list $last] [add_repeaters [$last getName]/A $points \
+                                        [step_distances [route_length $points] $::ready_spacing] ready $::ready_repeater]]
+lappend added {*}$ready_chain
+puts [format "exp_ready route %.1f um, %d repeaters of %s" [route_length $points] [llength $ready_chain] $::ready_repeater]
 puts "revision adds [llength $added] repeaters and moves [llength $moved] port buffers"
+
+# ENABLE CLUSTERS
+# With the setting, the enable gate at the end of exp_ready's route and the tree of buffers and inverters behind it
+# give way to clones of the gate, one for each cluster of the tree's loads split by place, each clone beside its
+# cluster and fed from the end of the route. Loads that the tree reached through an odd number of inversions take
+# an inverter after their cluster's clone. Every load sees the same function of the same inputs as before.
+proc single_input {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+proc inverting {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+# The loads that a cell's output reaches through buffers and inverters, each with its parity, and the cells passed.
+proc tree_leaves {gate} {
+  set leaves {}
+  set cells {}
+  set frontier [list [list $gate 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry inst parity
+      foreach iterm [[[signal_iterm $inst 1] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {![[$load getMaster] isSequential] && [single_input $load]} {
+          lappend cells $load
+          lappend next [list $load [expr {$parity ^ [inverting $load]}]]
+        } else {
+          lappend leaves [list $iterm $parity]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $leaves $cells]
+}
+set clones {}
+if {$::ready_clusters > 1} {
+  set end_net [[signal_iterm $last 1] getNet]
+  set gate ""
+  set best 0
+  foreach iterm [$end_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [single_input $inst]} {
+      continue
+    }
+    set count [llength [lindex [tree_leaves $inst] 0]]
+    if {$count > $best} {
+      set gate $inst
+      set best $count
+    }
+  }
+  if {$gate eq ""} {
+    error "no enable gate at the end of exp_ready's route"
+  }
+  lassign [tree_leaves $gate] leaves tree
+  # Places in database units, as the split takes them.
+  set units {}
+  foreach leaf $leaves {
+    set box [[[lindex $leaf 0] getInst] getBBox]
+    lappend units [list $leaf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set gate_master [[$gate getMaster] getName]
+  set master [$gate getMaster]
+  set inverter [[ord::get_db] findMaster $::ready_cluster_inverter]
+  set index 0
+  foreach group [split_units $units $::ready_clusters] {
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $group {lindex $unit 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $group {lindex $unit 2}]] / [llength $group]}]
+    set clone [odb::dbInst_create $block $master eco_enable_$index]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block eco_enable_net_$index]
+    [signal_iterm $clone 1] connect $net
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend clones $clone
+    set inverted_net ""
+    foreach unit $group {
+      lassign [lindex $unit 0] iterm parity
+      if {$parity && $inverted_net eq ""} {
+        set inv [odb::dbInst_create $block $inverter eco_enable_inv_$index]
+        [signal_iterm $inv 0] connect $net
+        set inverted_net [odb::dbNet_create $block eco_enable_inv_net_$index]
+        [signal_iterm $inv 1] connect $inverted_net
+        $inv setLocation $x $y
+        $inv setPlacementStatus PLACED
+        lappend clones $inv
+      }
+      $iterm disconnect
+      $iterm connect [expr {$parity ? $inverted_net : $net}]
+    }
+    incr index
+  }
+  # The gate and its tree now drive nothing.
+  set removed_cells [concat [list $gate] $tree]
+  set removed_nets {}
+  foreach inst $removed_cells {
+    set net [[signal_iterm $inst 1] getNet]
+    if {$net ne "NULL"} {
+      lappend removed_nets $net
+    }
+  }
+  foreach inst $removed_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $removed_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "enable gate $gate_master and its tree of [llength $tree] cells give way to\
+    [llength $clones] clones and inverters for [llength $leaves] loads in $::ready_clusters clusters"
+}
 
 # LEGALIZATION
 lock_base
@@ -267,6 +454,18 @@ puts "repair may change [dict size $open] cells"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [expr {![dict exists $open [$inst getName]]}]
 }
+# With the setting, repair leaves exp_ready's route as laid: no buffer goes onto the nets between its repeaters, and
+# the fix stage keeps the repeaters too.
+set ready_nets {}
+if {$::ready_kept} {
+  foreach inst [concat [list $ready_buffer] $ready_chain] {
+    set net [[signal_iterm $inst 1] getNet]
+    if {$inst ne $last} {
+      $net setDoNotTouch 1
+      lappend ready_nets $net
+    }
+  }
+}
 
 # Wires that repair changes are priced by placement until they are routed again, so it runs in two rounds, the
 # second on the routes of the first.
@@ -286,6 +485,11 @@ foreach inst [$block getInsts] {
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+if {$::ready_kept} {
+  foreach inst [concat [list $ready_buffer] $ready_chain] {
+    $inst setDoNotTouch 1
+  }
+}
 
 # FILL
 filler_placement $::fill_cells
@@ -298,6 +502,11 @@ check_placement -verbose
 set touched {}
 foreach name $export {
   dict set touched [[[$block findBTerm $name] getNet] getName] 1
+}
+foreach name $ready_merged {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set touched $name 1
+  }
 }
 foreach inst [$block getInsts] {
   if {[as_in_base $inst]} {
