@@ -8,6 +8,7 @@ BASE=build/ginan_vs
 ECO=build/ginan_vs_eco
 METAL=build/ginan_vs_metal
 FAST=build/ginan_vs_fast
+FAST_ECO=build/ginan_vs_fast_eco
 mkdir -p "$LOG"
 passed=0
 failed=0
@@ -52,6 +53,11 @@ item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
 item eco flow "$ECO/reports/eco.log" "^(revision adds|worst (setup|hold) slack)" make eco
 item metal flow "$METAL/reports/metal_final.log" "^after: worst (setup|hold)" make metal metal-synth
 item flow-fast - "$FAST/reports/6_final.log" "^worst (setup|hold) slack" make fast-final
+item eco-fast flow-fast "$FAST_ECO/reports/eco_fix.log" "^after: worst (setup|hold)" make fast-eco
+
+# RELEASED FILES
+# The released configurations' netlists and layouts, rebuilt bit for bit.
+item released - - ": (OK|FAILED)" make released-check
 
 # PROJECT CHECKS
 item scan-shift flow - "^[0-9]+ passed, [0-9]+ failed" make scan-shift SCAN_NETLIST="$BASE/6_final.v"
@@ -84,8 +90,16 @@ item floorplan-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-c
 item floorplan-routed-fast flow-fast - "^(ok +utilization|floorplan check)" make fast-check-routed
 item equiv-fast flow-fast - "Verdict: [A-Z ]+" make fast-equiv
 # The grade's hand-off views, read back, and its abstract against the base's, which must match for the base's slot.
-item handoff-fast flow-fast - "^(ok|size|LEF signal)" make fast-handoff-check
+item handoff-fast flow-fast - "^(ok|size|LEF signal)" make fast-handoff-check-fast
 item abstract-fast handoff-fast - "^(ok|FAIL)" make abstract-compare
+
+# THE FASTER GRADE'S REVISION B
+item scan-shift-fast-eco eco-fast - "^[0-9]+ passed, [0-9]+ failed" \
+  make fast-scan-shift SCAN_NETLIST="$FAST_ECO/eco.v" SCAN_LOG="$FAST_ECO/reports/scan_shift.log"
+item eco-report-fast eco-fast - "^(any |clock tree|ECO REPORT)" make fast-eco-report
+item eco-equiv-fast eco-fast - "Verdict: [A-Z ]+" make fast-eco-equiv
+item handoff-fast-eco eco-fast - "^(ok|size|LEF signal)" make fast-handoff-check-revision_b
+item abstract-fast-eco handoff-fast-eco - "^(ok|FAIL)" make abstract-compare-eco
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes. SIGNOFF OPEN means misses listed in signoff/pending, so the design is not signed off.
@@ -108,7 +122,8 @@ whole() {
   started+=("$name")
 }
 runs=("signoff flow signoff/ginan_vs.toml" "signoff-metal metal signoff/ginan_vs_metal.toml"
-      "signoff-eco eco signoff/ginan_vs_eco.toml" "signoff-fast flow-fast signoff/ginan_vs_fast.toml")
+      "signoff-eco eco signoff/ginan_vs_eco.toml" "signoff-fast flow-fast signoff/ginan_vs_fast.toml"
+      "signoff-fast-eco eco-fast signoff/ginan_vs_fast_eco.toml")
 for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   whole $run
