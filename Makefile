@@ -177,9 +177,11 @@ $(ECO_RESULTS)/eco.def $(ECO_RESULTS)/eco.v $(ECO_RESULTS)/eco.spef: $(ECO_RESUL
 $(ECO_RESULTS)/eco.gds: $(ECO_RESULTS)/eco.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(ECO_RESULTS)/eco.def -rd gds=$@ > $(ECO_REPORTS)/eco_gds.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_gds.log; exit 1; }
 
-# Instances added, removed, resized and moved against the base, and its clock tree, which must not change.
+# Instances added, removed, resized and moved against the base, and its clock tree, which must not change. A grade's
+# build may let the registers on the tree change threshold flavour in place (ECO_REPORT_OPTIONS).
+ECO_REPORT_OPTIONS ?=
 eco-report: $(ECO_RESULTS)/eco.def
-	python3 scripts/eco_report.py $(RESULTS)/6_final.def $< --moved-pins 'exp_*' > $(ECO_REPORTS)/eco_report.txt || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
+	python3 scripts/eco_report.py $(RESULTS)/6_final.def $< --moved-pins 'exp_*' $(ECO_REPORT_OPTIONS) > $(ECO_REPORTS)/eco_report.txt || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
 	@cat $(ECO_REPORTS)/eco_report.txt
 
 # The report must reject a revision that moves a clock buffer and changes too many cells.
@@ -187,6 +189,13 @@ eco-report-cases:
 	@mkdir -p $(REPORTS)
 	! python3 scripts/eco_report.py tests/cases/eco_base.def tests/cases/eco_bad.def > $(REPORTS)/eco_report_cases.log 2>&1
 	@grep FAIL $(REPORTS)/eco_report_cases.log
+	python3 scripts/eco_report.py tests/cases/eco_base.def tests/cases/eco_swapped.def --limit 50 --sink-flavours \
+	  > $(REPORTS)/eco_report_swapped.log 2>&1 || { cat $(REPORTS)/eco_report_swapped.log; exit 1; }
+	! python3 scripts/eco_report.py tests/cases/eco_base.def tests/cases/eco_swapped.def --limit 50 \
+	  > $(REPORTS)/eco_report_swapped_refused.log 2>&1
+	! python3 scripts/eco_report.py tests/cases/eco_base.def tests/cases/eco_swapped_bad.def --limit 50 --sink-flavours \
+	  > $(REPORTS)/eco_report_swapped_bad.log 2>&1
+	@grep FAIL $(REPORTS)/eco_report_swapped_refused.log $(REPORTS)/eco_report_swapped_bad.log
 
 eco-equiv: $(ECO_RESULTS)/eco.v
 	$(EQUIV_CMD) $< $(ECO_RESULTS)/equiv > $(ECO_REPORTS)/equiv.log 2>&1 || { tail -20 $(ECO_REPORTS)/equiv.log; exit 1; }

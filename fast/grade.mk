@@ -14,6 +14,8 @@ SIGNOFF_CONFIG := signoff/ginan_vs_fast.toml
 ECO_SDC := constraints/func_eco_fast.sdc
 ECO_SIGNOFF_CONFIG := signoff/ginan_vs_fast_eco.toml
 ECO_SETTINGS := fast/eco.tcl
+# The ECO swaps the export registers' threshold flavour in place (fast/eco.tcl).
+ECO_REPORT_OPTIONS := --sink-flavours
 # The hand-off views' functional constraints.
 export HANDOFF_SDC_func := constraints/func_fast.sdc
 # Revision B's, since func_eco.sdc runs clk at the base's 952 ps.

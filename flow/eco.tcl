@@ -43,7 +43,7 @@ proc as_in_base {inst} {
 proc lock_base {} {
   set ::locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [as_in_base $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ([as_in_base $inst] || $inst in $::swapped_registers)} {
       $inst setPlacementStatus LOCKED
       lappend ::locked $inst
     }
@@ -469,6 +469,10 @@ if {$::ready_kept} {
 
 # Wires that repair changes are priced by placement until they are routed again, so it runs in two rounds, the
 # second on the routes of the first.
+# Repair would move the swapped registers off their places in the tree, so they stay locked meanwhile.
+foreach inst $swapped_registers {
+  $inst setPlacementStatus LOCKED
+}
 foreach round {1 2} {
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -skip_last_gasp -skip_size_down
@@ -478,6 +482,9 @@ foreach round {1 2} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_worst_slack -max
+}
+foreach inst $swapped_registers {
+  $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -62,7 +62,7 @@ def read_def(path):
 
 
 # COMPARE
-def compare(base_path, eco_path, limit, moved_pins):
+def compare(base_path, eco_path, limit, moved_pins, sink_flavours=False):
     base_cells, base_nets, base_clocks, base_pins = read_def(base_path)
     eco_cells, eco_nets, eco_clocks, eco_pins = read_def(eco_path)
     logic = lambda cells: {name for name, (master, _) in cells.items() if not FILL.match(master)}
@@ -109,18 +109,27 @@ def compare(base_path, eco_path, limit, moved_pins):
             differences.append(f"clock net {net} is only in the {'base' if net in base_clocks else 'eco'}")
         elif base_nets[net] != eco_nets.get(net):
             differences.append(f"clock net {net} has other pins")
+    # With --sink-flavours a register may take another threshold flavour of its cell, in the same place and
+    # orientation; the tree's buffers and gates may not.
     tree = sorted({cell for net in base_clocks for cell, _ in base_nets[net] if cell != "PIN"})
+    swapped = []
     for cell in tree:
         if cell not in eco_cells:
             differences.append(f"clock cell {cell} is gone")
         elif base_cells[cell] != eco_cells[cell]:
-            differences.append(f"clock cell {cell} changed from {describe(base_cells[cell])} "
-                               f"to {describe(eco_cells[cell])}")
+            if sink_flavours and flavour_swap(base_cells[cell], eco_cells[cell]):
+                swapped.append(cell)
+            else:
+                differences.append(f"clock cell {cell} changed from {describe(base_cells[cell])} "
+                                   f"to {describe(eco_cells[cell])}")
     connections = sum(len(base_nets[net]) for net in base_clocks)
     print(f"clock tree: {len(base_clocks)} nets, {connections} connections, {len(tree)} cells; "
           f"{len(differences)} differences")
     for line in differences[:20]:
         print(f"  {line}")
+    if sink_flavours:
+        flavours = sorted({eco_cells[cell][0].rsplit("_", 1)[-1] for cell in swapped})
+        print(f"registers on the clock tree swapped in place to flavour {' '.join(flavours) or 'none'}: {len(swapped)}")
     if differences:
         failures.append(f"{len(differences)} clock-tree differences")
 
@@ -140,6 +149,16 @@ def compare(base_path, eco_path, limit, moved_pins):
     return not failures
 
 
+FLAVOUR = re.compile(r"^(.*_ASAP7_75t_)(R|L|SL)$")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
+
+
+def flavour_swap(base, eco):
+    base_match, eco_match = FLAVOUR.match(base[0]), FLAVOUR.match(eco[0])
+    return (base_match is not None and eco_match is not None and REGISTER.match(base[0]) is not None
+            and base_match.group(1) == eco_match.group(1) and base[1] == eco[1])
+
+
 def describe(cell):
     master, where = cell
     return f"{master} at {where[0] / 1000:.3f} {where[1] / 1000:.3f} {where[2]}" if where else f"{master} unplaced"
@@ -151,8 +170,11 @@ def main():
     parser.add_argument("eco", help="DEF of the layout after the ECO")
     parser.add_argument("--limit", type=float, default=2.0, help="largest share of changed instances, in percent")
     parser.add_argument("--moved-pins", nargs="*", default=[], help="patterns of the pins that may move")
+    parser.add_argument("--sink-flavours", action="store_true",
+                        help="registers on the clock tree may change threshold flavour in place")
     arguments = parser.parse_args()
-    sys.exit(0 if compare(arguments.base, arguments.eco, arguments.limit, arguments.moved_pins) else 1)
+    sys.exit(0 if compare(arguments.base, arguments.eco, arguments.limit, arguments.moved_pins,
+                          arguments.sink_flavours) else 1)
 
 
 if __name__ == "__main__":

@@ -113,6 +113,7 @@ lanes="$lanes $!"
   step handoff-check make $final handoff-check-base THREADS="$LANE_THREADS"
   step handoff-check-rejects make handoff-check-cases THREADS="$LANE_THREADS"
   step abstract-compare-rejects make abstract-compare-cases
+  step eco-report-rejects make eco-report-cases
 ) &
 lanes="$lanes $!"
 # The constraint checks (sdc, constrained, exceptions) ran in the early sign-off on the placed design, with the same
