@@ -563,18 +563,23 @@ stage-slack: $(STAGE_DEF)
 # The five worst pairs of start and end modules, setup at SS and hold at FF, each corner timed in a session of its
 # own on sign-off's extraction of the routed layout, which the fix stage reads too.
 # PATH_SCAN_EN=held keeps scan_en at 0 as sign-off's mode func does; the flow's reading leaves it free.
+# A revision is read with PATH_DEF, PATH_RC (a sign-off run's folder), PATH_SDC and PATH_REPORTS.
 PATH_SCAN_EN ?= free
+PATH_DEF ?= $(RESULTS)/6_final.def
+PATH_RC ?= $(FIX_RC)
+PATH_SDC ?= $(SDC_FILE)
+PATH_REPORTS ?= $(REPORTS)
 .PHONY: path-groups path-groups-SS path-groups-FF path-groups-cases
 path-groups: path-groups-SS path-groups-FF
 
 $(FIX_RC)/parasitics/FF.spef: $(FIX_RC)/parasitics/SS.spef ;
 
-path-groups-SS path-groups-FF: path-groups-%: $(RESULTS)/6_final.def $(FIX_RC)/parasitics/%.spef scripts/path_groups.tcl
-	@mkdir -p $(REPORTS)
-	DEF_IN=$(RESULTS)/6_final.def SPEF_IN=$(FIX_RC)/parasitics/$*.spef PATH_CORNER=$* PATH_SCAN_EN=$(PATH_SCAN_EN) \
-	  $(CHECK_CMD) scripts/path_groups.tcl \
-	  > $(REPORTS)/path_groups_$*.log 2>&1 || { grep -E "^(FAIL|path groups)" $(REPORTS)/path_groups_$*.log; exit 1; }
-	@sed -n '/^path groups/,$$p' $(REPORTS)/path_groups_$*.log
+path-groups-SS path-groups-FF: path-groups-%: $(PATH_DEF) $(PATH_RC)/parasitics/%.spef scripts/path_groups.tcl
+	@mkdir -p $(PATH_REPORTS)
+	DEF_IN=$(PATH_DEF) SPEF_IN=$(PATH_RC)/parasitics/$*.spef SDC_FILE=$(PATH_SDC) PATH_CORNER=$* \
+	  PATH_SCAN_EN=$(PATH_SCAN_EN) $(CHECK_CMD) scripts/path_groups.tcl > $(PATH_REPORTS)/path_groups_$*.log 2>&1 \
+	  || { grep -E "^(FAIL|path groups)" $(PATH_REPORTS)/path_groups_$*.log; exit 1; }
+	@sed -n '/^path groups/,$$p' $(PATH_REPORTS)/path_groups_$*.log
 
 # The report must reject a layout whose clock net is cut from its port, since its registers then have no check.
 path-groups-cases:
