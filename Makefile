@@ -71,7 +71,7 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 picture: $(RESULTS)/place.png
 pictures: $(RESULTS)/place.png $(RESULTS)/route.png $(RESULTS)/congestion.png $(RESULTS)/structure.png
-.PHONY: structure-picture
+.PHONY: structure-picture eco-structure-picture
 structure-picture: $(RESULTS)/structure.png
 
 # STAGE STAMPS
@@ -502,6 +502,12 @@ $(RESULTS)/structure.png: $(RESULTS)/6_final.odb scripts/picture.py
 	$(PICTURE_CMD) -rd def=$(RESULTS)/6_final.def -rd structure=1 -rd image=$@ > $(REPORTS)/picture_structure.log 2>&1 \
 	  || { tail -20 $(REPORTS)/picture_structure.log; exit 1; }
 	@cat $(REPORTS)/picture_structure.log
+
+eco-structure-picture: $(ECO_RESULTS)/structure.png
+$(ECO_RESULTS)/structure.png: $(ECO_RESULTS)/eco.odb scripts/picture.py
+	$(PICTURE_CMD) -rd def=$(ECO_RESULTS)/eco.def -rd structure=1 -rd image=$@ > $(ECO_REPORTS)/picture_structure.log 2>&1 \
+	  || { tail -20 $(ECO_REPORTS)/picture_structure.log; exit 1; }
+	@cat $(ECO_REPORTS)/picture_structure.log
 
 # Track use of the routed wires in 5 um tiles, the highest over M2 to M7.
 $(RESULTS)/congestion.png: $(RESULTS)/6_final.odb scripts/congestion.py
