@@ -71,3 +71,22 @@ ginan_vs_fast,setup_slack_ns,0.029252
 ginan_vs_fast,synth_cells,57570
 ginan_vs_fast,timed_endpoints,49204
 ginan_vs_fast,wire_length_um,777467
+ginan_vs_fast-eco,bench_cycles,1291
+ginan_vs_fast-eco,bench_halt_earliest_launch_cycles,5
+ginan_vs_fast-eco,bench_halt_run_low_cycles,4
+ginan_vs_fast-eco,bench_steady_from_ns,319.5
+ginan_vs_fast-eco,bench_steady_to_ns,985
+ginan_vs_fast-eco,bench_vertex_cycles_per_bundle,1
+ginan_vs_fast-eco,cell_area_um2,9838.6
+ginan_vs_fast-eco,core_area_um2,48708.9
+ginan_vs_fast-eco,die_area_um2,49726
+ginan_vs_fast-eco,excepted_endpoints,136
+ginan_vs_fast-eco,exceptions,20
+ginan_vs_fast-eco,hold_slack_ns,0.004636
+ginan_vs_fast-eco,max_delays_ns,10.833
+ginan_vs_fast-eco,period_ns,0.833
+ginan_vs_fast-eco,power_mw,191.178
+ginan_vs_fast-eco,setup_slack_ns,0.019573
+ginan_vs_fast-eco,synth_cells,57570
+ginan_vs_fast-eco,timed_endpoints,49204
+ginan_vs_fast-eco,wire_length_um,821287
