@@ -9,7 +9,8 @@ files cannot write one component of a pair, did not: the register file has
 a write mask per bit. The release 1.1 section of the plan (spare cells
 and revision C) was reviewed the same way, with its cases worked from the
 RTL, the flow scripts and the run records (rows 13 to 17), and so was
-the release 1.2 section (the faster grade, rows 18 to 22). Each row gives
+the release 1.2 section (the faster grade, rows 18 to 22) and the release
+1.3 section (revision B of the grade, rows 23 to 27). Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Testbench runs are named by their plusargs in
 design.json, revision C's in its patched copy.
@@ -285,4 +286,72 @@ design.json, revision C's in its patched copy.
        ``+test=halt_recovery`` (sign-off's bench check of
        signoff/ginan_vs_fast.toml, 16 of 16); the three trials' timing in
        runs/13_fast_grade.rst. Revision B of the grade is not signed off
-
+   * - 23
+     - A lever that rebalances the export registers' clock branch in the
+       grade's layout re-lays the released grade: its final DEF and its row
+       (+29.3 ps, +10.9 ps) are no longer rebuilt, the frozen table and the
+       ECO report compare against a tree that never shipped, and the grade
+       with the base's pins changes masks in a release that keeps it.
+     - high
+     - Every lever runs inside the ECO, on the grade's released routed
+       layout, which no ECO setting reaches. A re-laid grade would be a
+       release of its own.
+     - ``make released-check`` in ``make signoff``: the grade's final DEF
+       and the other released netlists and DEFs against release 1.2's
+       hashes (runs/released.sha256), and the grade's record check
+   * - 24
+     - The export registers' arrivals behind the levers (about 50 ps early
+       at SS and late at FF) come from the grade's first layout. The final
+       layout's sign-off clocks check holds port-path registers within
+       41.7 ps of the mean, and the outputs launch from the same
+       registers, so a change that helps exp_ready at SS can take it from
+       the outputs.
+     - medium
+     - The arrivals are read on the final layout before a lever is chosen
+       (``make export-timing``: -4.5 ps at SS and +1.8 ps at FF against
+       the core's mean), and every trial row gives the outputs' worst
+       slack beside exp_ready's.
+     - the trial table of runs/14_fast_revision_b.rst
+   * - 25
+     - exp_ready loads 133 registers, not about 260, and misses by the same
+       13.6 ps at exp_data[29] and exp_last in different groups, so
+       splitting its tree by register group leaves the shared route and
+       the enable gate's tree as they are.
+     - medium
+     - The load enable's gate (OR2, 383 load pins) and its tree of 15
+       buffers and inverters give way to eight clones of the gate, each
+       beside a cluster of its loads split by place and fed from the end of
+       the route, and the route's repeaters are SLVT and kept from repair.
+       The export registers take SLVT in place, and the base's hold buffers
+       on exp_ready come out.
+     - the ECO's timing on sign-off's extraction for each lever (trial
+       table of runs/14_fast_revision_b.rst), sign-off's frozen check
+       (cloned gates and sizes only) and the equivalence proof of the
+       revision's netlist
+   * - 26
+     - ``make eco`` and the grade's ECO both run flow/eco.tcl and
+       flow/fix.tcl with only the constraints differing, so a buffer
+       removal or a tree split written there also runs for the base and
+       moves revision B's eco.def and row, and editing a grade setting
+       does not run the grade's ECO again.
+     - medium
+     - The levers are off unless the build names ECO settings
+       (ECO_SETTINGS, fast/eco.tcl in fast/grade.mk), and the ECO's rule
+       lists the ECO settings and the flow settings as inputs.
+     - ``make released-check`` (revision B's eco.def and eco.v); the base's
+       revision B was rebuilt after the change and came out as released
+   * - 27
+     - The hand-off script reads constraints/MODE.sdc unless the build names
+       another file, so the grade's revision B views would carry
+       func_eco.sdc at 952 ps and 523.6 ps outside for export, where
+       833 ps leaves 458 ps, and the read-back passes because the
+       constraints load.
+     - medium
+     - The grade's build names func_eco_fast.sdc and shift_eco.sdc for
+       revision B's modes, and the read-back holds each written SDC's clk
+       period to the configuration's (its design description in the
+       functional modes, 10 ns in shift).
+     - ``make handoff-check-cases`` (an SDC at 952 ps read where 833 ps is
+       expected fails); the grade's revision B view written with the base's
+       constraints failed the read-back once, and the proper view passes
+       (runs/14_fast_revision_b.rst)

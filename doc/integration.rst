@@ -467,32 +467,52 @@ slot. Its masks are its own: a new mask set, not a metal change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 22 36
+   :widths: 14 10 12 22 30 12
 
    * - revision
      - grade
+     - function
      - slot
+     - views (make target, folder)
      - state
    * - base
      - 952 ps
+     - base
      - primitive assembler east of the south leg
-     - released (1.0, 1.1)
+     - ``handoff-base``, build/ginan_vs/handoff/base
+     - released 1.0, 1.1
    * - B
      - 952 ps
+     - base
      - primitive assembler north of the west leg
-     - released (1.0, 1.1)
+     - ``handoff-revision_b``, build/ginan_vs/handoff/revision_b
+     - released 1.0, 1.1
    * - C
      - 952 ps
+     - HALT
      - as the base
-     - released (1.1)
+     - ``handoff-revision_c``, build/ginan_vs/handoff/revision_c
+     - released 1.1
    * - fast
      - 833 ps
+     - HALT
      - as the base
-     - release 1.2
+     - ``fast-handoff-fast``, build/ginan_vs_fast/handoff/fast
+     - released 1.2
    * - B of the faster grade
      - 833 ps
-     - north of the west leg
-     - not built: a trial only (runs/13_fast_grade.rst)
+     - HALT
+     - as revision B
+     - ``fast-handoff-revision_b``, build/ginan_vs_fast/handoff/revision_b
+     - release 1.3
+
+The faster grade has no revision with the base's function: its function is
+revision C's in both pin placements. Each set holds the GDS, the abstract
+(LEF), the netlist, the SPEF, Liberty views at SS, FF and TT and the
+constraints of both modes, and ``make handoff-check-REVISION`` (with the
+``fast-`` prefix in the grade) reads it back. The read-back holds each
+mode's clk period to the configuration's: 952 ps or 833 ps in the
+functional modes, 10 ns in shift.
 
 The faster grade's views are one set of their own, in
 ``build/ginan_vs_fast/handoff/fast`` (``make fast-handoff``, read back by
@@ -504,3 +524,16 @@ A top that takes the faster grade must time it with the faster grade's
 views and budgets, and its scan chains are its own (the chain lengths of
 the grade's floorplan check).
 
+Revision B of the faster grade is revision B's ECO on the grade's released
+layout: the export pins in the places of the base's revision B, in the same
+order, and every other pin, the outline, the macros and the clock tree as
+in the grade, so its abstract drops into revision B's slot (``make
+abstract-compare-eco`` holds the two abstracts to each other). Its
+functional mode is func_eco at 833 ps, with revision B's shares of the
+shorter period: export in and out 458 ps outside the block (55%),
+attribute input 417 ps (50%), state load 333 ps (40%), and the ring 40% of
+10 ns. Its views carry these constraints (``ginan_vs_func_eco.sdc`` and
+``ginan_vs_shift_eco.sdc``). The ECO swaps the export port's 133 registers
+to SLVT in place and clones the load enable's gate into eight, so the
+grade's revision B and the grade differ in the export port's cells as
+well as its pins, with the same function.

@@ -1199,8 +1199,42 @@ about 50 ps early at SS and about 50 ps late at FF against the reference
 register of the port budgets, so at FF exp_ready needs hold delay, which
 costs about three times as much at SS. The grade's output registers are
 therefore x4, which took the outputs from -54 ps to passing; exp_ready into
-the enables stays at -13.6 ps on the final layout, about what the plan
-estimated. Signing off revision B of the grade is a later job.
+the enables stayed at -13.6 ps on the final layout with the ECO of release
+1.2 (-24.8 ps on sign-off's extraction).
+
+Release 1.3 signs revision B of the grade off, by levers inside the ECO on
+the grade's released layout, which stays as it is. On that layout the
+export registers clock within 5 ps of the core's mean at SS and FF, so the
+budget of exp_ready is set by the derates, not by skew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - period less the 55% outside
+     - 375
+   * - setup uncertainty
+     - -29
+   * - capture clock, early derate, against the late mean of the budget
+     - -60
+   * - setup time of an SLVT scan flop (RVT 30)
+     - -21
+   * - left for the path
+     - 265
+
+The path takes the port buffer and two repeaters over the 270 um route
+from the pin to the export port (some 120 to 150 ps at SS), the load
+enable's gate, one buffer or inverter and the register's multiplexer. The
+enable fans out to 383 pins of 133 registers, which one gate and a tree of
+15 buffers drove in 83 ps, so the gate is cloned into eight, each beside a
+cluster of some 48 pins at the end of the route. The route's repeaters are
+SLVT and kept out of repair, the base layout's hold buffers on exp_ready
+come out (it holds by some 65 ps from the new pin), and the export
+registers take SLVT in place, which also gives the outputs 35 ps of
+clock-to-output. The levers run only with the grade's ECO settings
+(fast/eco.tcl); runs/14_fast_revision_b.rst has each trial.
 
 The grade's bench runs every run at 833 ps, as sign-off gives the design
 description's period to each. Revision C's halt sweep locks the ring clock
@@ -1231,9 +1265,13 @@ Sign-off
    * - signoff/ginan_vs_fast.toml
      - func, shift
      - the faster grade at 833 ps, with its own limits
+   * - signoff/ginan_vs_fast_eco.toml
+     - func_eco, shift_eco
+     - revision B on the grade's routed layout at 833 ps, with the grade's
+       limits, revision B's budgets and a [frozen] table on the grade
 
 The first three include the specification's limits,
-signoff/ginan_vs.limits.toml, and the grade its own,
+signoff/ginan_vs.limits.toml, and the grade and its revision B the grade's,
 signoff/ginan_vs_fast.limits.toml. The
 workload run of the testbench prints ``FIGURE vertex_cycles_per_bundle X``,
 the steady-state cycles per vertex divided by the program's bundle count N,

@@ -225,3 +225,21 @@ the first column.
      - 0
      - 0
      - 24,180; 24,339
+   * - 14_fast_revision_b (release 1.2's ECO on the grade, func_eco)
+     - 9e4a6e8
+     - ECO and fix stage, sign-off's extraction
+     - -24.8
+     - 
+     - +10.1
+     - 0
+     - 
+     - 
+   * - 14_fast_revision_b (final ECO, func_eco)
+     - 8940b89
+     - GDS, whole sign-off with --record
+     - +19.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 24,445
