@@ -355,6 +355,8 @@ handoff_clock_ps = $(shell python3 -c 'import json, sys; \
   print(*[round(clock["period_ns"] * 1000) for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' \
   $(HANDOFF_DESCRIPTION))
 handoff_period = $(if $(filter shift%,$(1)),$(SHIFT_PERIOD_PS),$(handoff_clock_ps))
+# The constraints file that the views of a mode are written from, as flow/handoff.tcl chooses it.
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)),constraints/$(1).sdc)
 
 # Arguments: the revision, its results folder, its final stage and its modes. The first mode gives the timing views.
 define handoff_views
@@ -370,13 +372,18 @@ $(HANDOFF)/$(1)/$(DESIGN).lef: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl
 	  CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
 	  $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/lef.log; exit 1; }
 
-$(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+# The constraints' stamp hashes every constraints file and names the file that each mode reads (HANDOFF_SDC_MODE, or
+# constraints/MODE.sdc), so that the views are written again when either changes, the file's date aside.
+$(HANDOFF)/$(1)/constraints.stamp: FORCE
+	$$(call stamp,$(sort $(wildcard constraints/*.sdc) $(foreach mode,$(4),$(call handoff_sdc,$(mode)))),$(foreach mode,$(4),$(mode)=$(call handoff_sdc,$(mode))))
+
+$(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(HANDOFF)/$(1)/constraints.stamp
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$$* HANDOFF_DB=$(2)/$(3).odb HANDOFF_SPEF=$(2)/$(3).spef HANDOFF_DIR=$$(@D) \
 	  CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
 	  $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/sdc_$$*.log; exit 1; }
 
-$(HANDOFF)/$(1)/$(DESIGN)_%.lib: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+$(HANDOFF)/$(1)/$(DESIGN)_%.lib: $(2)/$(3).odb $(2)/$(3).spef flow/handoff.tcl $(HANDOFF)/$(1)/constraints.stamp
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
 	HANDOFF_VIEW=lib HANDOFF_MODE=$(firstword $(4)) HANDOFF_CORNER=$$* HANDOFF_DB=$(2)/$(3).odb \
 	  HANDOFF_SPEF=$(2)/$(3).spef HANDOFF_DIR=$$(@D) CORNER_LIB_FILES="$$(LIB_FILES_$$*)" \
