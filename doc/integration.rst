@@ -537,3 +537,9 @@ attribute input 417 ps (50%), state load 333 ps (40%), and the ring 40% of
 to SLVT in place and clones the load enable's gate into eight, so the
 grade's revision B and the grade differ in the export port's cells as
 well as its pins, with the same function.
+Its worst hold slack in the block is +4.6 ps at FF (run 14, sign-off's
+extraction), on scan links that start at the SLVT export registers; the
+grade has +10.9 ps. Hold inside a block can read a few ps worse in flat
+timing at a top than in the block alone, so a top that takes the grade's
+revision B should time those links flat at FF, with the revision's
+netlist and SPEF.
