@@ -410,3 +410,76 @@ released files with release 1.2's hashes (runs/released.sha256, written by
 ``make released-hashes`` from the working builds, which equal release
 1.2's clean rebuild); a clean clone of b69fe28 built all seven to the same
 hashes, and the check fails on a changed digit.
+
+The release run
+---------------
+
+``SIGNOFF_FLAGS=--release SIGNOFF_SIDE_BY_SIDE=2 make signoff`` in a clean
+clone of commit 6f34cd6, with an empty home folder. The clone was made at
+commit d12d176, and its five layouts were built there first, two at a time
+(``make final`` beside ``make fast-final``, then ``make eco metal
+metal-synth`` beside ``make fast-eco``); commits 702cbc0 (the hand-off
+views' constraints stamp) and 6f34cd6 (README) were pulled before the run
+started. The run took 140 minutes: 22 for the items below the sign-off
+runs, then the base's and revision C's whole runs side by side (40),
+revision B's and the grade's (39), and the grade's revision B's (39), each
+with five cores. The whole runs' lines show 0 s, since each is read from
+its own log once all have ended. The equivalence lines are shortened here
+to the verdict.
+
+.. code-block:: text
+
+   pass  flow             worst setup slack at the slow corner: 30.1 ps; worst hold slack at the fast corner: 13.0 ps (1 s)
+   pass  eco              revision adds 232 repeaters and moves 131 port buffers; worst setup slack at the slow corner: 17.9 ps; ...
+   pass  metal            after: worst setup slack at the slow corner 30.1 ps; after: worst hold slack at the fast corner 13.0 ps (1 s)
+   pass  flow-fast        worst setup slack at the slow corner: 23.2 ps; worst hold slack at the fast corner: 11.6 ps (1 s)
+   pass  eco-fast         after: worst setup slack at the slow corner 21.2 ps; after: worst hold slack at the fast corner 4.7 ps (0 s)
+   pass  released         build/ginan_vs/1_synth.v: OK; build/ginan_vs/6_final.def: OK; build/ginan_vs_eco/eco.def: OK; ...
+   pass  scan-shift       18 passed, 0 failed (11 s)
+   pass  scan-shift-eco   18 passed, 0 failed (11 s)
+   pass  reset-xprop      2 passed, 0 failed (1 s)
+   pass  cell-figures     SLVT share 7.4% of standard cells, at most 25%; utilization 62.9% over the L, within 0% to 65% (8 s)
+   pass  clock-SS         clock report SS: clk insertion 338.0 ps skew 34.7 ps, ring_clk insertion 100.8 ps skew 1.9 ps (4 min)
+   pass  clock-FF         clock report FF: clk insertion 185.9 ps skew 28.4 ps, ring_clk insertion 51.1 ps skew 1.7 ps (4 min)
+   pass  floorplan        utilization 61.8% over the L's core of 38764 um2, placed; floorplan check: passed (2 s)
+   pass  floorplan-routed utilization 62.9% over the L's core of 38764 um2, routed; floorplan check: passed (7 s)
+   pass  eco-report       any 1051 1.43%; clock tree: 639 nets, 11124 connections, 10453 cells;  0 differences; ECO REPORT PASS (9 s)
+   pass  equiv            Verdict: EQUIVALENT (exit 0) (31 s)
+   pass  eco-equiv        Verdict: EQUIVALENT (exit 0) (27 s)
+   pass  scan-shift-metal 18 passed, 0 failed (9 s)
+   pass  metal-report     spares: 684 and 76 tie cells, used 9; nets rerouted: 22; METAL REPORT PASS (59 s)
+   pass  metal-equiv      Verdict: EQUIVALENT (exit 0) (32 s)
+   pass  scan-shift-fast  18 passed, 0 failed (9 s)
+   pass  cell-figures-fast SLVT share 15.2% of standard cells, at most 25%; utilization 63.3% over the L, within 0% to 65% (8 s)
+   pass  clock-SS-fast    clock report SS: clk insertion 397.5 ps skew 29.6 ps, ring_clk insertion 98.4 ps skew 4.1 ps (4 min)
+   pass  clock-FF-fast    clock report FF: clk insertion 216.8 ps skew 24.3 ps, ring_clk insertion 50.2 ps skew 3.5 ps (4 min)
+   pass  floorplan-fast   utilization 62.0% over the L's core of 38764 um2, placed; floorplan check: passed (2 s)
+   pass  floorplan-routed-fast utilization 63.3% over the L's core of 38764 um2, routed; floorplan check: passed (6 s)
+   pass  equiv-fast       Verdict: EQUIVALENT (exit 0) (28 s)
+   pass  handoff-fast     none of 49 layers reaches into the notch; size: 315.360 x 157.680 um, ...; LEF signal pins: 463; ...
+   pass  abstract-fast    the grade's abstract has the base's outline, pins, layers, shapes and obstructions (2 s)
+   pass  scan-shift-fast-eco 18 passed, 0 failed (9 s)
+   pass  eco-report-fast  any 1034 1.40%; clock tree: 634 nets, 11115 connections, 10449 cells;  0 differences; ECO REPORT PASS (10 s)
+   pass  eco-equiv-fast   Verdict: EQUIVALENT (exit 0) (26 s)
+   pass  handoff-fast-eco none of 49 layers reaches into the notch; size: 315.360 x 157.680 um, ...; LEF signal pins: 463; ...
+   pass  abstract-fast-eco the grade's abstract has the base's outline, pins, layers, shapes and obstructions (2 s)
+   pass  signoff          SIGNOFF PASS ginan_vs: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-metal    SIGNOFF PASS ginan_vs-metal: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-eco      SIGNOFF PASS ginan_vs-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-fast     SIGNOFF PASS ginan_vs_fast: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-fast-eco SIGNOFF PASS ginan_vs_fast-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   39 passed, 0 failed
+
+Every run applied the release bars, and each record check compared its
+figures with runs/signoff.csv: 19 of 19 for the base and revision B, 21 of
+21 for revision C, the grade and the grade's revision B. The grade's
+revision B's run gave setup +19.6 ps, hold +4.6 ps and 191.18 mW, as its
+record row; its frozen check passed 5 of 5, and its lock check 2 of 2. The
+base's revision B's ECO line reads 232 repeaters where release 1.2's read
+231 for the same eco.def: since commit 2e40163 the line counts exp_ready's
+last repeater twice (the grade's revision B's reads 229 for 228); the line
+is a log message only, and the ECO reports count from the DEFs.
+
+The test command, ``.ci/run`` in another clean clone of commit 6f34cd6
+with an empty home folder and the machine otherwise idle, passed 35 of 35
+steps in 11 min 37 s, before the release run began.

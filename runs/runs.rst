@@ -243,3 +243,12 @@ the first column.
      - 0
      - 0
      - 24,445
+   * - 14_fast_revision_b (make signoff, --release)
+     - 6f34cd6
+     - clean checkout, three revisions, the grade and its revision B, whole runs with the release bars
+     - +36.2, +35.8, +36.2, +29.3, +19.6
+     - 0
+     - +13.1, +10.9, +4.6
+     - 0
+     - 0
+     - 24,180; 24,339; 24,445
