@@ -605,7 +605,8 @@ path-groups-cases:
 # The files of the released configurations that a later release must rebuild bit for bit. make released-hashes writes
 # the list from the current builds, which is done only at a release; make released-check compares the builds with it.
 RELEASED_FILES := build/ginan_vs/1_synth.v build/ginan_vs/6_final.def build/ginan_vs_eco/eco.def build/ginan_vs_eco/eco.v \
-  build/ginan_vs_metal/metal.def build/ginan_vs_metal/metal.v build/ginan_vs_fast/6_final.def
+  build/ginan_vs_metal/metal.def build/ginan_vs_metal/metal.v build/ginan_vs_fast/6_final.def \
+  build/ginan_vs_fast_eco/eco.def build/ginan_vs_fast_eco/eco.v
 RELEASED_HASHES := runs/released.sha256
 .PHONY: released-hashes released-check
 released-hashes:
