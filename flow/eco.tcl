@@ -303,7 +303,6 @@ foreach iterm $loads {
 set points [route_points $east_x $east_y [dict get $pin_x exp_ready] $row_y]
 set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $::ready_repeater -net [[$output getNet] getName] \
                                  -location [list $east_x $east_y] -buffer_name eco_ready -net_name eco_ready_net]]
-lappend added $last
 set ready_chain [concat [list $last] [add_repeaters [$last getName]/A $points \
                                         [step_distances [route_length $points] $::ready_spacing] ready $::ready_repeater]]
 lappend added {*}$ready_chain
