@@ -328,7 +328,7 @@ $(FAST_RESULTS)/design.json: $(FAST_RESULTS)/src.stamp
 	cp -r $(METAL_COPY) $(FAST_SRC)/
 	for patch in $(METAL_PATCHES) $(FAST_PATCHES); do patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
 	$(if $(FAST_RTL),cp $(FAST_RTL) $(FAST_SRC)/rtl/)
-	python3 scripts/copy_design.py $(FAST_SRC) --period-ns $(FAST_PERIOD_NS) \
+	python3 scripts/copy_design.py $(FAST_SRC) --period-ns $(FAST_PERIOD_NS) --sdc constraints/func_fast.sdc \
 	  --add $(filter-out $(RTL_FILES),$(FAST_RTL:fast/%=%)) > $@.new && mv $@.new $@
 
 # make passes no -o to a make below it: to keep a stage as it is, call make GRADE=fast -o FILE TARGET once the sources
