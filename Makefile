@@ -208,6 +208,7 @@ ECO_RC := build/signoff/eco_rc$(GRADE_SUFFIX)
 EXPORT_DEF ?= $(ECO_RESULTS)/eco.def
 EXPORT_RC ?= $(ECO_RC)
 EXPORT_SDC ?= $(ECO_SDC)
+EXPORT_REPORTS ?= $(ECO_REPORTS)
 .PHONY: export-timing export-timing-SS export-timing-FF
 $(ECO_RC)/parasitics/SS.spef: $(ECO_RESULTS)/eco.def
 	signoff run $(ECO_SIGNOFF_CONFIG) --only parasitics --out $(ECO_RC) -j $(THREADS) > $(ECO_REPORTS)/eco_rc.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_rc.log; exit 1; }
@@ -215,11 +216,11 @@ $(ECO_RC)/parasitics/FF.spef: $(ECO_RC)/parasitics/SS.spef ;
 
 export-timing: export-timing-SS export-timing-FF
 export-timing-SS export-timing-FF: export-timing-%: $(EXPORT_DEF) $(EXPORT_RC)/parasitics/%.spef scripts/export_timing.tcl
-	@mkdir -p $(ECO_REPORTS)
+	@mkdir -p $(EXPORT_REPORTS)
 	DEF_IN=$(EXPORT_DEF) SPEF_IN=$(EXPORT_RC)/parasitics/$*.spef SDC_FILE=$(EXPORT_SDC) EXPORT_CORNER=$* \
-	  $(PNR_CMD) scripts/export_timing.tcl > $(ECO_REPORTS)/export_timing_$*.log 2>&1 \
-	  || { tail -20 $(ECO_REPORTS)/export_timing_$*.log; exit 1; }
-	@grep -E "^(export timing|arrival|worst)" $(ECO_REPORTS)/export_timing_$*.log
+	  $(PNR_CMD) scripts/export_timing.tcl > $(EXPORT_REPORTS)/export_timing_$*.log 2>&1 \
+	  || { tail -20 $(EXPORT_REPORTS)/export_timing_$*.log; exit 1; }
+	@grep -E "^(export timing|arrival|worst)" $(EXPORT_REPORTS)/export_timing_$*.log
 
 # REVISION C
 # A functional change in metal only. The patches in eco/revision_c/ are applied to a copy of the RTL, testbench and
@@ -255,57 +256,95 @@ $(METAL_RESULTS)/1_synth.v: $(METAL_RESULTS)/1_synth.stamp
 	SDC_FILE=$(SDC_FILE) RTL_FILES="$(METAL_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(METAL_REPORTS) \
 	  $(SYNTH_CMD) > $(METAL_REPORTS)/1_synth.log 2>&1 || { tail -20 $(METAL_REPORTS)/1_synth.log; exit 1; }
 
-# Cone mapping and rewiring on the base's database.
-$(METAL_RESULTS)/metal_edit.def: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/metal.tcl flow/setup.tcl $(SDC_FILE)
-	@mkdir -p $(METAL_REPORTS)
-	DB_IN=$< BASE_SPEF=$(RESULTS)/6_final.spef RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) \
-	  $(PNR_CMD) flow/metal.tcl > $(METAL_REPORTS)/metal.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal.log; exit 1; }
-	@grep -E "^(before|anchor|spare|changed nets)" $(METAL_REPORTS)/metal.log
+# The layout stages of a metal-only change. Arguments: the results folder, the start (its database, DEF and extraction
+# share one stem), the constraints and the targets' prefix. The constraints reach the router only through the
+# recipes, since an SDC_FILE set for a target would reach the start's own stages too, whose stamps hash it.
+define metal_layout
+.PHONY: $(4) $(4)-report $(4)-equiv
+$(4): $(1)/metal.gds
 
-$(METAL_RESULTS)/metal_nets.txt: $(METAL_RESULTS)/metal_edit.def ;
+# Cone mapping and rewiring on the start's database. Every start cell that the change taps is held to the base's DEF.
+$(1)/metal_edit.def: $(2).odb $(2).spef $(RESULTS)/6_final.def flow/metal.tcl flow/setup.tcl scripts/check_taps.py \
+  $(3) constraints/func.sdc
+	@mkdir -p $(1)/reports
+	DB_IN=$(2).odb BASE_SPEF=$(2).spef SDC_FILE=$(3) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
+	  $$(PNR_CMD) flow/metal.tcl > $(1)/reports/metal.log 2>&1 || { tail -20 $(1)/reports/metal.log; exit 1; }
+	@grep -E "^(before|anchor|tapped|spare|changed nets)" $(1)/reports/metal.log
+	python3 scripts/check_taps.py $(RESULTS)/6_final.def $(1)/metal_taps.txt
+
+$(1)/metal_nets.txt $(1)/metal_taps.txt: $(1)/metal_edit.def ;
 
 # The changed nets are routed in a session of their own, from the DEF, with every other net held.
-$(METAL_RESULTS)/metal_scratch.def: $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_nets.txt flow/metal_route.tcl
-	DEF_IN=$< CHANGED_NETS=$(METAL_RESULTS)/metal_nets.txt DEF_OUT=$@ REPORTS_DIR=$(METAL_REPORTS) \
-	  $(PNR_CMD) flow/metal_route.tcl > $(METAL_REPORTS)/metal_route.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_route.log; exit 1; }
-	@grep -E "^(held nets|router violations)" $(METAL_REPORTS)/metal_route.log
+$(1)/metal_scratch.def: $(1)/metal_edit.def $(1)/metal_nets.txt flow/metal_route.tcl
+	DEF_IN=$$< CHANGED_NETS=$(1)/metal_nets.txt DEF_OUT=$$@ REPORTS_DIR=$(1)/reports \
+	  $$(PNR_CMD) flow/metal_route.tcl > $(1)/reports/metal_route.log 2>&1 || { tail -20 $(1)/reports/metal_route.log; exit 1; }
+	@grep -E "^(held nets|router violations)" $(1)/reports/metal_route.log
 
-$(METAL_RESULTS)/metal_spliced.def: $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_scratch.def scripts/splice_def.py
-	python3 scripts/splice_def.py $< $(METAL_RESULTS)/metal_scratch.def $(METAL_RESULTS)/metal_nets.txt $@
+$(1)/metal_spliced.def: $(1)/metal_edit.def $(1)/metal_scratch.def scripts/splice_def.py
+	python3 scripts/splice_def.py $$< $(1)/metal_scratch.def $(1)/metal_nets.txt $$@
 
-$(METAL_RESULTS)/metal.odb: $(METAL_RESULTS)/metal_spliced.def flow/metal_final.tcl flow/setup.tcl $(SDC_FILE)
-	DEF_IN=$< RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) \
-	  $(PNR_CMD) flow/metal_final.tcl > $(METAL_REPORTS)/metal_final.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_final.log; exit 1; }
-	@grep -E "^after" $(METAL_REPORTS)/metal_final.log
+$(1)/metal.odb: $(1)/metal_spliced.def flow/metal_final.tcl flow/setup.tcl $(3) constraints/func.sdc
+	DEF_IN=$$< SDC_FILE=$(3) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
+	  $$(PNR_CMD) flow/metal_final.tcl > $(1)/reports/metal_final.log 2>&1 || { tail -20 $(1)/reports/metal_final.log; exit 1; }
+	@grep -E "^after" $(1)/reports/metal_final.log
 
-$(METAL_RESULTS)/metal.def $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/metal.spef: $(METAL_RESULTS)/metal.odb ;
+$(1)/metal.def $(1)/metal.v $(1)/metal.spef: $(1)/metal.odb ;
 
-$(METAL_RESULTS)/metal.gds: $(METAL_RESULTS)/metal.odb scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def=$(METAL_RESULTS)/metal.def -rd gds=$@ > $(METAL_REPORTS)/metal_gds.log 2>&1 || { tail -20 $(METAL_REPORTS)/metal_gds.log; exit 1; }
+$(1)/metal.gds: $(1)/metal.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(1)/metal.def -rd gds=$$@ > $(1)/reports/metal_gds.log 2>&1 || { tail -20 $(1)/reports/metal_gds.log; exit 1; }
 
-# Cells, masks, spares and timing against the base.
-metal-report: $(METAL_RESULTS)/metal.def
-	python3 scripts/metal_report.py $(RESULTS)/6_final.def $< --logs $(METAL_REPORTS)/metal.log \
-	  $(METAL_REPORTS)/metal_final.log > $(METAL_REPORTS)/metal_report.txt || { cat $(METAL_REPORTS)/metal_report.txt; exit 1; }
-	@cat $(METAL_REPORTS)/metal_report.txt
+# Cells, masks, spares and timing against the start.
+$(4)-report: $(1)/metal.def
+	python3 scripts/metal_report.py $(2).def $$< --logs $(1)/reports/metal.log \
+	  $(1)/reports/metal_final.log > $(1)/reports/metal_report.txt || { cat $(1)/reports/metal_report.txt; exit 1; }
+	@cat $(1)/reports/metal_report.txt
 
-# The report must reject a change that adds a cell or moves one.
+# The layout against the patched RTL, with the patched copy's synthesis as the hints, since the reference's internal
+# names follow the patched RTL.
+$(4)-equiv: $(1)/metal.v $(METAL_RESULTS)/1_synth.v
+	RTL_FILES="$$(METAL_RTL_FILES)" SYNTH_REPORTS=$(METAL_REPORTS) $$(EQUIV_CMD) $$< $(1)/equiv > $(1)/reports/equiv.log 2>&1 || { tail -20 $(1)/reports/equiv.log; exit 1; }
+	@tail -3 $(1)/reports/equiv.log
+endef
+
+# Revision C: the change on the base's routed layout, with the base's constraints.
+METAL_START ?= $(RESULTS)/6_final
+METAL_SDC ?= constraints/func.sdc
+$(eval $(call metal_layout,$(METAL_RESULTS),$(METAL_START),$(METAL_SDC),metal))
+
+# The report must reject a change that adds a cell or moves one, and the taps' check a tapped cell that was resized
+# and one whose pin was rewired.
 metal-report-cases:
 	@mkdir -p $(REPORTS)
 	! python3 scripts/metal_report.py tests/cases/metal_base.def tests/cases/metal_added.def > $(REPORTS)/metal_report_added.log 2>&1
 	@grep "FAIL .*added" $(REPORTS)/metal_report_added.log
 	! python3 scripts/metal_report.py tests/cases/metal_base.def tests/cases/metal_moved.def > $(REPORTS)/metal_report_moved.log 2>&1
 	@grep "FAIL .*moved" $(REPORTS)/metal_report_moved.log
-
-# The layout of revision C against its own RTL, with the patched copy's synthesis as the hints, since the reference's
-# internal names follow the patched RTL.
-metal-equiv: $(METAL_RESULTS)/metal.v $(METAL_RESULTS)/1_synth.v
-	RTL_FILES="$(METAL_RTL_FILES)" SYNTH_REPORTS=$(METAL_REPORTS) $(EQUIV_CMD) $< $(METAL_RESULTS)/equiv > $(METAL_REPORTS)/equiv.log 2>&1 || { tail -20 $(METAL_REPORTS)/equiv.log; exit 1; }
-	@tail -3 $(METAL_REPORTS)/equiv.log
+	python3 scripts/check_taps.py tests/cases/metal_base.def tests/cases/taps_good.txt > $(REPORTS)/taps_good.log 2>&1 \
+	  || { cat $(REPORTS)/taps_good.log; exit 1; }
+	! python3 scripts/check_taps.py tests/cases/metal_base.def tests/cases/taps_bad.txt > $(REPORTS)/taps_bad.log 2>&1
+	@grep "FAIL tapped cell data_gate: .*AND2x2_ASAP7_75t_R here" $(REPORTS)/taps_bad.log
+	@grep "FAIL tapped cell first_flop: pin D" $(REPORTS)/taps_bad.log
 
 # Every run of revision C's bench, in the four-state simulator.
 metal-bench: $(METAL_RESULTS)/design.json
 	tests/run_bench_sim.sh $< $(METAL_RESULTS)/bench_sim
+
+# REVISION D
+# Revision C's change on revision B's routed layout: revision B's pins, constraints and budgets, with revision C's
+# patched copy as the reference. It is built with the base's sources alone.
+ECO_METAL_RESULTS := build/$(DESIGN)_eco_metal
+ifeq ($(GRADE),base)
+$(eval $(call metal_layout,$(ECO_METAL_RESULTS),$(ECO_RESULTS)/eco,constraints/func_eco.sdc,eco-metal))
+endif
+
+# Sign-off's extraction of revision D, which its export timing and path groups read beside revision B's:
+# make export-timing EXPORT_DEF=$(ECO_METAL_RESULTS)/metal.def EXPORT_RC=$(ECO_METAL_RC) EXPORT_REPORTS=...
+ECO_METAL_RC := build/signoff/eco_metal_rc
+$(ECO_METAL_RC)/parasitics/SS.spef: $(ECO_METAL_RESULTS)/metal.def
+	@mkdir -p $(ECO_METAL_RESULTS)/reports
+	signoff run signoff/ginan_vs_eco_metal.toml --only parasitics --out $(ECO_METAL_RC) -j $(THREADS) \
+	  > $(ECO_METAL_RESULTS)/reports/eco_metal_rc.log 2>&1 || { tail -20 $(ECO_METAL_RESULTS)/reports/eco_metal_rc.log; exit 1; }
+$(ECO_METAL_RC)/parasitics/FF.spef: $(ECO_METAL_RC)/parasitics/SS.spef ;
 
 # FASTER GRADE
 # The grade's sources are revision C's patched copy, with the grade's own patches (fast/*.patch) and modules
@@ -424,10 +463,11 @@ $(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
 else
 HANDOFF_DESCRIPTION := design.json
 HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_RESULTS)/eco.odb),revision_b) \
-  $(if $(wildcard $(METAL_RESULTS)/metal.odb),revision_c)
+  $(if $(wildcard $(METAL_RESULTS)/metal.odb),revision_c) $(if $(wildcard $(ECO_METAL_RESULTS)/metal.odb),revision_d)
 $(eval $(call handoff_views,base,$(RESULTS),6_final,func shift))
 $(eval $(call handoff_views,revision_b,$(ECO_RESULTS),eco,func_eco shift_eco))
 $(eval $(call handoff_views,revision_c,$(METAL_RESULTS),metal,func shift))
+$(eval $(call handoff_views,revision_d,$(ECO_METAL_RESULTS),metal,func_eco shift_eco))
 endif
 .PHONY: handoff handoff-check handoff-check-cases $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) \
   handoff-check-$(revision) handoff-check-$(revision)-views)
@@ -447,6 +487,12 @@ abstract-compare: $(BASE_ABSTRACT) $(FAST_ABSTRACT)
 BASE_ECO_ABSTRACT := build/$(DESIGN)/handoff/revision_b/$(DESIGN).lef
 FAST_ECO_ABSTRACT := build/$(DESIGN)_fast/handoff/revision_b/$(DESIGN).lef
 abstract-compare-eco: $(BASE_ECO_ABSTRACT) $(FAST_ECO_ABSTRACT)
+	python3 scripts/compare_abstracts.py $^
+
+# Revision D keeps revision B's abstract.
+ECO_METAL_ABSTRACT := build/$(DESIGN)/handoff/revision_d/$(DESIGN).lef
+.PHONY: abstract-compare-eco-metal
+abstract-compare-eco-metal: $(BASE_ECO_ABSTRACT) $(ECO_METAL_ABSTRACT)
 	python3 scripts/compare_abstracts.py $^
 
 # The comparison must reject an abstract with another size and a moved pin.
@@ -528,7 +574,13 @@ check: $(RESULTS)/3_place.odb
 check-routed: $(RESULTS)/6_final.odb
 	DEF_IN=$(RESULTS)/6_final.def CHECK_STAGE=routed $(CHECK_CMD) scripts/check_floorplan.tcl
 
-# The check must reject a floorplan that breaks its rules, a broken supply grid and a channel without spares.
+# Revision B's routed layout, whose export pins stand on the north edge of the west leg, as revision D starts from it.
+.PHONY: check-eco
+check-eco: $(ECO_RESULTS)/eco.odb
+	DEF_IN=$(ECO_RESULTS)/eco.def CHECK_STAGE=routed EXPORT_PINS=north $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# The check must reject a floorplan that breaks its rules, a broken supply grid, a channel without spares, and an
+# export pin off the north edge under revision B's rule.
 check-cases:
 	@mkdir -p $(REPORTS)
 	! DEF_IN=tests/cases/floorplan_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_cases.log 2>&1
@@ -538,6 +590,9 @@ check-cases:
 	@grep "FAIL supply: VSS .* instance pins without a path" $(REPORTS)/check_grid_cases.log
 	! DEF_IN=tests/cases/spares_bad.def $(CHECK_CMD) scripts/check_floorplan.tcl > $(REPORTS)/check_spares_cases.log 2>&1
 	@grep "FAIL spare reach: .* um of route from the nearest spare group, above 25 um" $(REPORTS)/check_spares_cases.log
+	! DEF_IN=tests/cases/pins_north_bad.def EXPORT_PINS=north $(CHECK_CMD) scripts/check_floorplan.tcl \
+	  > $(REPORTS)/check_pins_cases.log 2>&1
+	@grep "FAIL 1 pin faults: {exp_ready off the north edge}" $(REPORTS)/check_pins_cases.log
 
 # CLOCK TREE FIGURES
 # Arrival, insertion delay and skew of both clocks on the routed layout, each corner timed in a session of its own.
@@ -616,7 +671,7 @@ released-check:
 	sha256sum --check --strict $(RELEASED_HASHES)
 
 # SIGN-OFF
-# Builds the five configurations to GDS, runs the project's own checks on them, then each whole sign-off run,
+# Builds the six configurations to GDS, runs the project's own checks on them, then each whole sign-off run,
 # SIGNOFF_SIDE_BY_SIDE at a time, with SIGNOFF_FLAGS (such as --release) given to each. One line an item, and a
 # pass/fail count at the end.
 SIGNOFF_JOBS ?= 5

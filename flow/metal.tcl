@@ -140,6 +140,34 @@ dict for {name net} $anchors {
   puts "anchor $name: [$net getName]"
 }
 
+# TAPPED CELLS
+# Every start cell that the mapping read or that the change rewires, with its cell type and the nets on its pins.
+# The make rule holds them to the base's DEF, where the change was mapped, so that a cell that a later revision resized
+# or buffered stops the stage by its name.
+set taps {}
+proc tap {inst args} {
+  foreach pin $args {
+    set net [pin_net $inst $pin]
+    lappend ::taps [list [$inst getName] [master_of $inst] $pin [expr {$net eq "NULL" ? "-" : [$net getName]}]]
+  }
+}
+tap $run D QN
+tap $run_next A1 A2 B1 B2 C Y
+tap [driver $write_control_n] A Y
+tap $write_gate A B Y
+tap $read_1 D QN
+tap $read_next A1 A2 B Y
+tap [register {u_ring_node.access_data_q\[1\]$*}] QN
+tap [driver $data_1] A Y
+foreach name {reset perform decode read_value_n overflow_n underflow_n} {
+  set inst [driver [dict get $anchors $name]]
+  tap $inst {*}[lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]
+}
+set file [open $results/metal_taps.txt w]
+puts $file [join [lmap entry [lsort -unique $taps] {join $entry " "}] \n]
+close $file
+puts "tapped cells: [llength [lsort -unique [lmap entry $taps {lindex $entry 0}]]]"
+
 # CHANGED CONE
 # HALT is held in a spare flop as written (QN gives its complement). RUN's hold term becomes RUN and not (HALT and a
 # stack event), and bit 1 of the read value gains HALT at address 0x01. Each line: gate, cell type, inputs, output.

@@ -279,18 +279,27 @@ dict for {region area} $regions {
 }
 
 # PINS
-# Interfaces by prefix: edge, layers and, for the export bus, bit order along the edge.
-set sides {
-  attr_  {west {M4 M6}}
-  ld_    {west {M4 M6}}
-  exp_   {east {M4 M6}}
-  ring_  {south {M5 M7}}
-  scan_  {south {M5 M7}}
-  clk    {south {M5 M7}}
-  rst_n  {south {M5 M7}}
-  VDD    {top {M8 M9}}
-  VSS    {top {M8 M9}}
+# Interfaces by prefix: edge, layers and, for the export bus, bit order along the edge. With EXPORT_PINS=north the
+# export pins are held to revision B's places, on M7 along the north edge of the west leg.
+set export_edge [expr {[info exists ::env(EXPORT_PINS)] ? $::env(EXPORT_PINS) : "east"}]
+switch $export_edge {
+  east { set export_rule {east {M4 M6}} }
+  north { set export_rule {north {M7}} }
+  default {
+    puts "FAIL no export pin rule $export_edge"
+    exit 1
+  }
 }
+set sides [dict create]
+dict set sides attr_ {west {M4 M6}}
+dict set sides ld_ {west {M4 M6}}
+dict set sides exp_ $export_rule
+dict set sides ring_ {south {M5 M7}}
+dict set sides scan_ {south {M5 M7}}
+dict set sides clk {south {M5 M7}}
+dict set sides rst_n {south {M5 M7}}
+dict set sides VDD {top {M8 M9}}
+dict set sides VSS {top {M8 M9}}
 set bad {}
 set export {}
 foreach term [$block getBTerms] {
@@ -317,6 +326,7 @@ foreach term [$block getBTerms] {
       switch $side {
         west { set on_side [expr {$x0 < 0.5}] }
         east { set on_side [expr {$x1 > $width - 0.5 && $y1 <= $notch_y}] }
+        north { set on_side [expr {$y1 > $height - 0.5 && $x1 <= $notch_x}] }
         south { set on_side [expr {$y0 < 0.5}] }
         top { set on_side 1 }
       }
@@ -327,7 +337,7 @@ foreach term [$block getBTerms] {
         lappend bad "$name [format %.1f [expr {($x0 + $x1) / 2}]] um from the west edge, not under the L's centroid"
       }
       if {[regexp {^exp_data\[(\d+)\]$} $name -> bit]} {
-        lappend export [list $bit [expr {($y0 + $y1) / 2}]]
+        lappend export [list $bit [expr {$side eq "north" ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]]
       }
     }
   }
@@ -339,7 +349,7 @@ if {[llength $places] == 128 && $places ne [lsort -real -increasing $places] && 
 if {[llength $bad]} {
   fail "[llength $bad] pin faults: [lrange $bad 0 5]"
 } else {
-  pass "[llength [$block getBTerms]] pins on their interface's edge and layers, export in bus order"
+  pass "[llength [$block getBTerms]] pins on their interface's edge and layers, export on the $export_edge edge in bus order"
 }
 
 # SUPPLY

@@ -9,6 +9,7 @@ ECO=build/ginan_vs_eco
 METAL=build/ginan_vs_metal
 FAST=build/ginan_vs_fast
 FAST_ECO=build/ginan_vs_fast_eco
+ECO_METAL=build/ginan_vs_eco_metal
 mkdir -p "$LOG"
 passed=0
 failed=0
@@ -52,6 +53,7 @@ item() {
 item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
 item eco flow "$ECO/reports/eco.log" "^(revision adds|worst (setup|hold) slack)" make eco
 item metal flow "$METAL/reports/metal_final.log" "^after: worst (setup|hold)" make metal metal-synth
+item eco-metal eco "$ECO_METAL/reports/metal_final.log" "^after: worst (setup|hold)" make eco-metal metal-synth
 item flow-fast - "$FAST/reports/6_final.log" "^worst (setup|hold) slack" make fast-final
 item eco-fast flow-fast "$FAST_ECO/reports/eco_fix.log" "^after: worst (setup|hold)" make fast-eco
 
@@ -78,6 +80,16 @@ item scan-shift-metal metal - "^[0-9]+ passed, [0-9]+ failed" \
   make scan-shift SCAN_NETLIST="$METAL/metal.v" SCAN_LOG="$METAL/reports/scan_shift.log"
 item metal-report metal - "^(spares: |nets rerouted|METAL REPORT)" make metal-report
 item metal-equiv metal - "Verdict: [A-Z ]+" make metal-equiv
+
+# REVISION D
+# Spare reach is read on revision B's layout, under its pin rule, before the change.
+item floorplan-eco eco - "^(ok +spare reach|floorplan check)" make check-eco
+item scan-shift-eco-metal eco-metal - "^[0-9]+ passed, [0-9]+ failed" \
+  make scan-shift SCAN_NETLIST="$ECO_METAL/metal.v" SCAN_LOG="$ECO_METAL/reports/scan_shift.log"
+item eco-metal-report eco-metal - "^(spares: |nets rerouted|METAL REPORT)" make eco-metal-report
+item eco-metal-equiv eco-metal - "Verdict: [A-Z ]+" make eco-metal-equiv
+item handoff-eco-metal eco-metal - "^(ok|size|LEF signal)" make handoff-check-revision_d
+item abstract-eco-metal handoff-eco-metal - "^(ok|FAIL)" make abstract-compare-eco-metal
 
 # THE FASTER GRADE'S CHECKS
 item scan-shift-fast flow-fast - "^[0-9]+ passed, [0-9]+ failed" \
@@ -122,8 +134,8 @@ whole() {
   started+=("$name")
 }
 runs=("signoff flow signoff/ginan_vs.toml" "signoff-metal metal signoff/ginan_vs_metal.toml"
-      "signoff-eco eco signoff/ginan_vs_eco.toml" "signoff-fast flow-fast signoff/ginan_vs_fast.toml"
-      "signoff-fast-eco eco-fast signoff/ginan_vs_fast_eco.toml")
+      "signoff-eco eco signoff/ginan_vs_eco.toml" "signoff-eco-metal eco-metal signoff/ginan_vs_eco_metal.toml"
+      "signoff-fast flow-fast signoff/ginan_vs_fast.toml" "signoff-fast-eco eco-fast signoff/ginan_vs_fast_eco.toml")
 for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   whole $run
