@@ -33,6 +33,25 @@ ginan_vs-eco,setup_slack_ns,0.035839
 ginan_vs-eco,synth_cells,56913
 ginan_vs-eco,timed_endpoints,49200
 ginan_vs-eco,wire_length_um,786049
+ginan_vs-eco-metal,bench_cycles,1277
+ginan_vs-eco-metal,bench_halt_earliest_launch_cycles,5
+ginan_vs-eco-metal,bench_halt_run_low_cycles,4
+ginan_vs-eco-metal,bench_steady_from_ns,351.8
+ginan_vs-eco-metal,bench_steady_to_ns,1112.4
+ginan_vs-eco-metal,bench_vertex_cycles_per_bundle,1
+ginan_vs-eco-metal,cell_area_um2,9685.63
+ginan_vs-eco-metal,core_area_um2,48708.9
+ginan_vs-eco-metal,die_area_um2,49726
+ginan_vs-eco-metal,excepted_endpoints,136
+ginan_vs-eco-metal,exceptions,20
+ginan_vs-eco-metal,hold_slack_ns,0.013081
+ginan_vs-eco-metal,max_delays_ns,10.952
+ginan_vs-eco-metal,period_ns,0.952
+ginan_vs-eco-metal,power_mw,178.627
+ginan_vs-eco-metal,setup_slack_ns,0.035839
+ginan_vs-eco-metal,synth_cells,56922
+ginan_vs-eco-metal,timed_endpoints,49202
+ginan_vs-eco-metal,wire_length_um,786194
 ginan_vs-metal,bench_cycles,1277
 ginan_vs-metal,bench_halt_earliest_launch_cycles,5
 ginan_vs-metal,bench_halt_run_low_cycles,4
