@@ -9,8 +9,9 @@ files cannot write one component of a pair, did not: the register file has
 a write mask per bit. The release 1.1 section of the plan (spare cells
 and revision C) was reviewed the same way, with its cases worked from the
 RTL, the flow scripts and the run records (rows 13 to 17), and so was
-the release 1.2 section (the faster grade, rows 18 to 22) and the release
-1.3 section (revision B of the grade, rows 23 to 27). Each row gives
+the release 1.2 section (the faster grade, rows 18 to 22), the release
+1.3 section (revision B of the grade, rows 23 to 27) and the release 1.4
+section (revision D, rows 28 to 31). Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Testbench runs are named by their plusargs in
 design.json, revision C's in its patched copy.
@@ -355,3 +356,56 @@ design.json, revision C's in its patched copy.
        expected fails); the grade's revision B view written with the base's
        constraints failed the read-back once, and the proper view passes
        (runs/14_fast_revision_b.rst)
+   * - 28
+     - runs/released.sha256 and the Makefile's released files hold release
+       1.2's seven files, and release 1.3 gave only the prefixes 0878ff62
+       and 359819ba for the grade's revision B, so a comparison with
+       release 1.3 has no reference for it. The only rule that adds lines
+       writes every line from the current builds, and after a change to
+       the metal scripts it would take a changed revision C as released.
+     - high
+     - The grade's revision B was rebuilt in a clean clone of release 1.3
+       before any other change, its eco.def and eco.v came out equal to
+       the two prefixes, and their full hashes were appended in a commit
+       of their own. The hash file is not written from the working builds
+       in this release.
+     - ``make released-check`` in ``make signoff``, nine files
+   * - 29
+     - Revision C's metal rules take their constraints from the exported
+       SDC_FILE, which every base stage stamp hashes. Set for revision D
+       as a target-specific or command-line variable, it reaches the
+       prerequisites too, so the base and revisions B and C would be
+       synthesized and laid out again with the 50% and 55% budgets.
+     - medium
+     - The metal stages are one set of rules with the start and the
+       constraints as arguments, revision C's being the base's final
+       layout and constraints/func.sdc. The constraints reach the router
+       only in the recipes' environment, and revision D's rules list
+       func_eco.sdc and func.sdc, which it sources, as inputs.
+     - ``make released-check`` after revision D was built in the same
+       folder; revision C came out bit for bit
+   * - 30
+     - The floorplan and spare reach check holds exp_ pins to the east edge
+       on M4 or M6. Revision B's 131 export pins are on M7 on the north
+       edge of the west leg, so the check fails on every revision B layout
+       whatever the reach.
+     - medium
+     - With EXPORT_PINS=north the check holds the export pins to M7 on the
+       north edge of the west leg, in bus order along x. ``make check-eco``
+       names it and reads spare reach on revision B's eco.def before the
+       change.
+     - ``make check-cases`` (an export pin off the north edge fails under
+       that rule); ``make check-eco`` on revision B's layout
+   * - 31
+     - The plan named a 16-run bench (revision C's has 12, and sign-off
+       allows twelve at most), compared the export paths with +35.8 ps
+       (revision B's worst path, in the lanes) and the HALT paths with
+       +36.2 ps (the base's worst). A loss of some 270 ps on the changed
+       nets, or of the export margin, would pass unseen, and hold had no
+       reference.
+     - medium
+     - Revision C's 12 runs; the export paths against +40.3 ps (exp_ready)
+       and +56.8 ps (outputs, sign-off), and the changed nets against
+       +310.7 ps setup and +28.9 ps hold.
+     - the before-and-after table and the metal report of
+       runs/15_revision_d.rst

@@ -4,12 +4,13 @@ Ginan-VS integration notes
 ``ginan_vs`` is a hard block of the GPU, placed twice. Both instances use
 one GDS and one set of views, because the register ring addresses its nodes
 by position and no strap pin tells them apart. We deliver the block in
-three revisions. The base keeps the export pins on the east edge of the
+four revisions. The base keeps the export pins on the east edge of the
 south leg. Revision B moves them to the north edge of the west leg and
 tightens the export and attribute budgets, for a top in which the primitive
 assembler has moved. Revision C is the base with HALT added to CONTROL in
-metal alone, on the base's spare cells. The ports, their protocols and the
-registers are specified in ``doc/interface.rst``.
+metal alone, on the base's spare cells, and revision D is revision B with
+the same change in metal. The ports, their protocols and the registers are
+specified in ``doc/interface.rst``.
 
 Outline
 -------
@@ -115,11 +116,11 @@ the rest of the 3%.
      - value
    * - power at the workload (estimate)
      - 177.6 mW (base and revision C), 178.6 mW (revision B), 79% in the
-       macros (run 12)
+       macros (run 12); 178.6 mW (revision D, run 15)
    * - static drop in the block, VDD
-     - 0.73% in every revision, 5.1 mV (run 12)
+     - 0.73% in every revision, 5.1 mV (runs 12 and 15)
    * - static drop in the block, VSS
-     - 0.60% in every revision, 4.2 mV (run 12)
+     - 0.60% in every revision, 4.2 mV (runs 12 and 15)
 
 Clocks
 ------
@@ -174,8 +175,8 @@ The figures come from ``make clock-report`` on the base of run 12, one
 corner a session. Arrivals carry the 5% derate of the constraints. Insertion
 and skew take each pin's midpoint between its early and late arrival. The
 macros' clock pins hang on an early branch of the clk tree, about 35 to 70 ps
-ahead of the registers, for the macros' hold. Revisions B and C keep the
-tree.
+ahead of the registers, for the macros' hold. Revisions B, C and D keep
+the tree.
 
 Resets
 ------
@@ -262,7 +263,7 @@ data from end to end.
      - inverting
 
 The lengths come from the final netlist of run 12, 9,776 scan flip-flops in
-all with the 76 spare flops, and revisions B and C keep them.
+all with the 76 spare flops, and revisions B, C and D keep them.
 
 Budgets
 -------
@@ -281,8 +282,8 @@ every output.
 
    * - interface
      - ports
-     - base (func)
-     - revision B (func_eco)
+     - base and C (func)
+     - B and D (func_eco)
      - shift, shift_eco
    * - attribute input
      - attr_valid, attr_data, attr_last in, attr_ready out, on clk
@@ -337,7 +338,7 @@ written from the revision's routed database and SPEF with that corner alone.
      - TT, 0.70 V, 25 C
      - typical timing
 
-The views model mode func (func_eco for revision B), with scan_en and
+The views model mode func (func_eco for revisions B and D), with scan_en and
 scan_mode held at 0, and are written without the ports' driving cell, so
 that the top's own drivers are not counted twice. Shift mode has no view. At
 the top it is held to the shift budgets above, against the shift constraints
@@ -385,6 +386,10 @@ must not be mixed with the other's.
      - ``build/ginan_vs/handoff/revision_c``, constraints
        ``ginan_vs_func.sdc`` and ``ginan_vs_shift.sdc``
      - as the base, with HALT in CONTROL
+   * - D
+     - ``build/ginan_vs/handoff/revision_d``, constraints
+       ``ginan_vs_func_eco.sdc`` and ``ginan_vs_shift_eco.sdc``
+     - as revision B, with HALT in CONTROL
 
 Each folder holds the GDS, the abstract LEF, the three Liberty views, the
 netlist, the SPEF and the constraints of both modes. Revision B keeps the
@@ -451,9 +456,17 @@ while its GDS, netlist, SPEF and timing views are its own. Revision C's ECO repo
 (``make metal-report``, runs/12_revision_c.rst) lists the spares used and
 left.
 
-Revision B is not rebuilt on revision C in this release. Revision B leaves
-the spares and the CONTROL logic as the base has them, so the same
-metal-only stage would apply to its routed database on its own.
+Revision D makes revision C's change on revision B's routed layout
+(``make eco-metal``, runs/15_revision_d.rst). Revision B's ECO left the
+spares and the ring node's logic as the base has them, so it takes the
+same nine spares, changes the same 22 nets on M1 to M5, and keeps every
+cell, V5 to M9, the clock tree, the scan chains and revision B's pins. Its
+abstract matches revision B's, and its GDS, netlist, SPEF, timing views
+and constraints are its own. Its constraints name another register as the
+reference of the port budgets than revision B's do, one with less common
+clock path with the export registers, so a top that times revision D with
+its views reads the export outputs at +19.8 ps where revision B's read
++36.4 ps (sign-off, from the mean arrival, +56.7 ps for both).
 
 Speed grades
 ------------
@@ -467,47 +480,61 @@ slot. Its masks are its own: a new mask set, not a metal change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 22 30 12
+   :widths: 10 8 8 18 22 24 10
 
    * - revision
      - grade
      - function
      - slot
+     - configuration, modes
      - views (make target, folder)
      - state
    * - base
      - 952 ps
      - base
      - primitive assembler east of the south leg
+     - ``signoff/ginan_vs.toml``, func and shift
      - ``handoff-base``, build/ginan_vs/handoff/base
      - released 1.0, 1.1
    * - B
      - 952 ps
      - base
      - primitive assembler north of the west leg
+     - ``signoff/ginan_vs_eco.toml``, func_eco and shift_eco
      - ``handoff-revision_b``, build/ginan_vs/handoff/revision_b
      - released 1.0, 1.1
    * - C
      - 952 ps
      - HALT
      - as the base
+     - ``signoff/ginan_vs_metal.toml``, func and shift
      - ``handoff-revision_c``, build/ginan_vs/handoff/revision_c
      - released 1.1
+   * - D
+     - 952 ps
+     - HALT
+     - as revision B
+     - ``signoff/ginan_vs_eco_metal.toml``, func_eco and shift_eco
+     - ``handoff-revision_d``, build/ginan_vs/handoff/revision_d
+     - release 1.4
    * - fast
      - 833 ps
      - HALT
      - as the base
+     - ``signoff/ginan_vs_fast.toml``, func and shift
      - ``fast-handoff-fast``, build/ginan_vs_fast/handoff/fast
      - released 1.2
    * - B of the faster grade
      - 833 ps
      - HALT
      - as revision B
+     - ``signoff/ginan_vs_fast_eco.toml``, func_eco and shift_eco
      - ``fast-handoff-revision_b``, build/ginan_vs_fast/handoff/revision_b
-     - release 1.3
+     - released 1.3
 
 The faster grade has no revision with the base's function: its function is
-revision C's in both pin placements. Each set holds the GDS, the abstract
+revision C's in both pin placements. At 952 ps HALT is in revisions C and
+D, one for each pin placement. Each set holds the GDS, the abstract
 (LEF), the netlist, the SPEF, Liberty views at SS, FF and TT and the
 constraints of both modes, and ``make handoff-check-REVISION`` (with the
 ``fast-`` prefix in the grade) reads it back. The read-back holds each

@@ -1114,9 +1114,38 @@ holds a [frozen] table on the base's DEF that keeps base_layers,
 clock_tree, outline and pins and the masks V5 to M9, with that one name
 listed as its exception.
 
-Revision B is not rebuilt on revision C in this release. It would take the
-same stage on its own routed database, since the ECO leaves the spares and
-the CONTROL logic as they are.
+Revision D
+~~~~~~~~~~
+
+Revision D is revision C's change made on revision B's released routed
+layout, so that a top with the primitive assembler north of the west leg
+gets HALT at 952 ps. Its RTL, bench and model are revision C's patched
+copy, and its pins, constraints, budgets and layout are revision B's. The
+base, revisions B and C and both grades stay as released.
+
+The metal stages are one set of make rules whose arguments are the start
+layout (database, DEF and extraction) and the constraints. Revision C
+passes the base's final layout and ``constraints/func.sdc``, as before;
+``make eco-metal`` passes revision B's eco database and
+``constraints/func_eco.sdc`` into build/ginan_vs_eco_metal. The
+constraints reach the router only in each recipe's environment. An
+SDC_FILE set for a target would reach its prerequisites as well, whose
+stage stamps hash it, and would lay the base out again with revision B's
+budgets (design-review finding 29).
+
+Revision B's ECO and fix stage could have resized or buffered a cell near
+the ring node, and the cone mapping would then read a different net. The
+stage therefore writes every cell that it taps, with its cell type and the
+net on each pin concerned, and ``scripts/check_taps.py`` holds them to the
+base's DEF, where the change was mapped. A difference stops the stage with
+the cell's name. Spare reach is read on revision B's eco.def before the
+change (``make check-eco``), with the export pins held to revision B's
+rule: M7 on the north edge of the west leg, in bus order.
+
+``signoff/ginan_vs_eco_metal.toml`` names revision C's copied design
+description and synthesis, revision B's modes func_eco and shift_eco with
+its port budgets, and a [frozen] table on revision B's eco.def with the
+same keep list, layers and exception as revision C's.
 
 Faster grade
 ------------
@@ -1262,6 +1291,10 @@ Sign-off
    * - signoff/ginan_vs_metal.toml
      - func, shift
      - revision C in metal on the base's spares, with a [frozen] table
+   * - signoff/ginan_vs_eco_metal.toml
+     - func_eco, shift_eco
+     - revision D, revision C's change in metal on revision B's spares,
+       with revision B's budgets and a [frozen] table on revision B
    * - signoff/ginan_vs_fast.toml
      - func, shift
      - the faster grade at 833 ps, with its own limits
@@ -1270,7 +1303,7 @@ Sign-off
      - revision B on the grade's routed layout at 833 ps, with the grade's
        limits, revision B's budgets and a [frozen] table on the grade
 
-The first three include the specification's limits,
+The first four include the specification's limits,
 signoff/ginan_vs.limits.toml, and the grade and its revision B the grade's,
 signoff/ginan_vs_fast.limits.toml. The
 workload run of the testbench prints ``FIGURE vertex_cycles_per_bundle X``,
