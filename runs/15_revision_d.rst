@@ -117,7 +117,7 @@ Timing before and after
      - +40.0 ps
    * - export outputs, SS (sign-off)
      - +56.8 ps (run 12)
-     - (release run)
+     - +56.8 ps (release run)
      - +56.7 ps, exp_data[82]
    * - export outputs, SS (router, sign-off's extraction)
      -
@@ -248,3 +248,114 @@ revision B's row:
 The sign-off run notes that the design description names
 constraints/func.sdc as the flow's constraints while the main mode is
 func_eco, as revision B's run does.
+
+The release run
+---------------
+
+``SIGNOFF_FLAGS=--release SIGNOFF_SIDE_BY_SIDE=2 make signoff`` in a clean
+clone of commit 2574c86, with an empty home folder, passed 47 of 47 items
+in 103 minutes. It built the six layouts there from committed files,
+compared the nine released files with their hashes (all OK), ran the
+project's checks, and ran the six whole sign-off runs two at a time with
+five cores each, in the order base and revision C, revisions B and D,
+the grade and its revision B. Each gave SIGNOFF PASS under the release
+bars, with the lock passing in each and every record figure within its
+bound of runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 12 34
+
+   * - configuration
+     - passed
+     - record
+     - frozen
+     - setup, hold, outputs (sign-off)
+   * - ginan_vs
+     - 29
+     - 19 of 19
+     -
+     - +36.2 ps, +13.1 ps
+   * - ginan_vs-metal (C)
+     - 30
+     - 21 of 21
+     - 13 of 13
+     - +36.2 ps, +13.1 ps
+   * - ginan_vs-eco (B)
+     - 30
+     - 19 of 19
+     - 5 of 5
+     - +35.8 ps, +13.1 ps, +56.8 ps
+   * - ginan_vs-eco-metal (D)
+     - 30
+     - 21 of 21
+     - 13 of 13
+     - +35.8 ps, +13.1 ps, +56.7 ps
+   * - ginan_vs_fast
+     - 29
+     - 21 of 21
+     -
+     - +29.3 ps, +10.9 ps
+   * - ginan_vs_fast-eco
+     - 30
+     - 21 of 21
+     - 5 of 5
+     - +19.6 ps, +4.6 ps
+
+Revision B's sign-off output figure in this run, +56.8 ps at exp_data[82],
+completes the table above: revision D loses 0.1 ps there. The grade's
+design description now names constraints/func_fast.sdc, and the grade's
+run no longer notes it; the grade's record figures are unchanged. The
+ECO's log line reads 231 repeaters for revision B. The equivalence lines
+are shortened here to the verdict, and the whole runs' lines show 0 s,
+since each is read from its own log once all have ended.
+
+.. code-block:: text
+
+   pass  flow             worst setup slack at the slow corner: 30.1 ps; worst hold slack at the fast corner: 13.0 ps (3 min)
+   pass  eco              revision adds 231 repeaters and moves 131 port buffers; worst setup slack at the slow corner: 17.9 ps; worst hold slack at the 
+   pass  metal            after: worst setup slack at the slow corner 30.1 ps; after: worst hold slack at the fast corner 13.0 ps (52 s)
+   pass  eco-metal        after: worst setup slack at the slow corner 17.9 ps; after: worst hold slack at the fast corner 13.0 ps (43 s)
+   pass  flow-fast        worst setup slack at the slow corner: 23.2 ps; worst hold slack at the fast corner: 11.6 ps (3 min)
+   pass  eco-fast         after: worst setup slack at the slow corner 21.2 ps; after: worst hold slack at the fast corner 4.7 ps (62 s)
+   pass  released         build/ginan_vs/1_synth.v: OK; build/ginan_vs/6_final.def: OK; build/ginan_vs_eco/eco.def: OK; build/ginan_vs_eco/eco.v: OK; bui
+   pass  scan-shift       18 passed, 0 failed (8 s)
+   pass  scan-shift-eco   18 passed, 0 failed (8 s)
+   pass  reset-xprop      2 passed, 0 failed (0 s)
+   pass  cell-figures     SLVT share 7.4% of standard cells, at most 25%; utilization 62.9% over the L, within 0% to 65% (5 s)
+   pass  clock-SS         clock report SS: clk insertion 338.0 ps skew 34.7 ps, ring_clk insertion 100.8 ps skew 1.9 ps (3 min)
+   pass  clock-FF         clock report FF: clk insertion 185.9 ps skew 28.4 ps, ring_clk insertion 51.1 ps skew 1.7 ps (3 min)
+   pass  floorplan        utilization 61.8% over the L's core of 38764 um2, placed; floorplan check: passed (2 s)
+   pass  floorplan-routed utilization 62.9% over the L's core of 38764 um2, routed; floorplan check: passed (6 s)
+   pass  eco-report       any 1051 1.43%; clock tree: 639 nets, 11124 connections, 10453 cells;  0 differences; ECO REPORT PASS (9 s)
+   pass  equiv            Verdict: EQUIVALENT (exit 0) (26 s)
+   pass  eco-equiv        Verdict: EQUIVALENT (exit 0) (24 s)
+   pass  scan-shift-metal 18 passed, 0 failed (7 s)
+   pass  metal-report     spares: 684 and 76 tie cells, used 9; nets rerouted: 22; METAL REPORT PASS (37 s)
+   pass  metal-equiv      Verdict: EQUIVALENT (exit 0) (20 s)
+   pass  floorplan-eco    spare reach: 66058 standard cells within 19 um of route of a spare group, farthest _064659_ at (118.1, 34.4); floorplan check: 
+   pass  scan-shift-eco-metal 18 passed, 0 failed (6 s)
+   pass  eco-metal-report spares: 684 and 76 tie cells, used 9; nets rerouted: 22; METAL REPORT PASS (42 s)
+   pass  eco-metal-equiv  Verdict: EQUIVALENT (exit 0) (27 s)
+   pass  handoff-eco-metal none of 49 layers reaches into the notch; size: 315.360 x 157.680 um, notch from x 189.216 um and y 78.840 um; LEF signal pins
+   pass  abstract-eco-metal the grade's abstract has the base's outline, pins, layers, shapes and obstructions (2 s)
+   pass  scan-shift-fast  18 passed, 0 failed (9 s)
+   pass  cell-figures-fast SLVT share 15.2% of standard cells, at most 25%; utilization 63.3% over the L, within 0% to 65% (7 s)
+   pass  clock-SS-fast    clock report SS: clk insertion 397.5 ps skew 29.6 ps, ring_clk insertion 98.4 ps skew 4.1 ps (3 min)
+   pass  clock-FF-fast    clock report FF: clk insertion 216.8 ps skew 24.3 ps, ring_clk insertion 50.2 ps skew 3.5 ps (3 min)
+   pass  floorplan-fast   utilization 62.0% over the L's core of 38764 um2, placed; floorplan check: passed (2 s)
+   pass  floorplan-routed-fast utilization 63.3% over the L's core of 38764 um2, routed; floorplan check: passed (5 s)
+   pass  equiv-fast       Verdict: EQUIVALENT (exit 0) (23 s)
+   pass  handoff-fast     none of 49 layers reaches into the notch; size: 315.360 x 157.680 um, notch from x 189.216 um and y 78.840 um; LEF signal pins:
+   pass  abstract-fast    the grade's abstract has the base's outline, pins, layers, shapes and obstructions (2 s)
+   pass  scan-shift-fast-eco 18 passed, 0 failed (7 s)
+   pass  eco-report-fast  any 1034 1.40%; clock tree: 634 nets, 11115 connections, 10449 cells;  0 differences; ECO REPORT PASS (9 s)
+   pass  eco-equiv-fast   Verdict: EQUIVALENT (exit 0) (28 s)
+   pass  handoff-fast-eco none of 49 layers reaches into the notch; size: 315.360 x 157.680 um, notch from x 189.216 um and y 78.840 um; LEF signal pins:
+   pass  abstract-fast-eco the grade's abstract has the base's outline, pins, layers, shapes and obstructions (0 s)
+   pass  signoff          SIGNOFF PASS ginan_vs: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-metal    SIGNOFF PASS ginan_vs-metal: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-eco      SIGNOFF PASS ginan_vs-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-eco-metal SIGNOFF PASS ginan_vs-eco-metal: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-fast     SIGNOFF PASS ginan_vs_fast: 29 passed;  not applicable: frozen, antenna, rebuilt, levels, faults (0 s)
+   pass  signoff-fast-eco SIGNOFF PASS ginan_vs_fast-eco: 30 passed;  not applicable: antenna, rebuilt, levels, faults (0 s)

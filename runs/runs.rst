@@ -252,3 +252,21 @@ the first column.
      - 0
      - 0
      - 24,180; 24,339; 24,445
+   * - 15_revision_d (func_eco)
+     - 5fff24e
+     - metal-only ECO on revision B, whole sign-off with --record
+     - +35.8
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 24,292
+   * - 15_revision_d (make signoff, --release)
+     - 2574c86
+     - clean checkout, four revisions, the grade and its revision B, whole runs with the release bars
+     - +36.2, +36.2, +35.8, +35.8, +29.3, +19.6
+     - 0
+     - +13.1, +10.9, +4.6
+     - 0
+     - 0
+     - 24,180; 24,292; 24,339; 24,445
