@@ -94,14 +94,14 @@ set_output_delay -max [expr {0.40 * $ring_period}] {*}$ring $ring_outputs
 set_output_delay -min 0 {*}$ring $ring_outputs
 
 # RESETS
-# rst_n is asynchronous to every clock. It clears the core reset synchronizer, and in scan mode drives the reset
-# directly, so its delay is bounded to one core clock period.
+# rst_n is asynchronous to every clock and only clears the core reset synchronizer, so its delay is bounded to one
+# core clock period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to any clock, because the synchronizer or the tester times its release.
+# rst_n has no hold relation to any clock, because the synchronizer's two stages time its release.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous to every clock and clears the ring reset synchronizer, so it gets the same bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n has no hold relation to any clock, because the synchronizer or the tester times its release.
+# ring_rst_n has no hold relation to any clock, because the synchronizer's two stages time its release.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS

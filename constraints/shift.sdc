@@ -24,7 +24,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode holds scan mode high, so the tester drives the reset directly.
+# Shift mode holds scan mode high, which holds the synchronizers' asynchronous clears off, so both resets come from
+# the plain stages loaded through the chains.
 set_case_analysis 1 [get_ports scan_mode]
 
 # PORT DRIVERS AND LOADS
@@ -85,14 +86,16 @@ set_output_delay -max [expr {0.40 * $ring_period}] {*}$ring $ring_outputs
 set_output_delay -min 0 {*}$ring $ring_outputs
 
 # RESETS
-# rst_n is asynchronous to every clock. It clears the core reset synchronizer, and in scan mode drives the reset
-# directly, so its delay is bounded to one core clock period.
+# Scan mode holds the synchronizers' clears off, so rst_n and ring_rst_n reach no flop in this mode. Both keep the
+# functional mode's bound and hold exception, so that the ports are constrained alike in both modes.
+# rst_n is asynchronous to every clock and only clears the core reset synchronizer, so its delay is bounded to one
+# core clock period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to any clock, because the synchronizer or the tester times its release.
+# rst_n has no hold relation to any clock, because the synchronizer's two stages time its release.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous to every clock and clears the ring reset synchronizer, so it gets the same bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n has no hold relation to any clock, because the synchronizer or the tester times its release.
+# ring_rst_n has no hold relation to any clock, because the synchronizer's two stages time its release.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS

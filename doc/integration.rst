@@ -219,9 +219,10 @@ Register ring
 The two instances and the host form one ring: the host drives ring_in of the
 first instance, ring_out of the first feeds ring_in of the second, and
 ring_out of the second returns to the host. Both instances take the same
-ring_clk and may share ring_rst_n. Each node forwards every byte after
-exactly 8 ring_clk cycles, so every byte returns to the host 16 cycles after
-it left. The host addresses a node by position, with hop count 0 for the
+ring_clk and may share ring_rst_n. A node drives a byte sampled at
+ring_clk edge t after edge t + 8, and the ports are registered at both ends,
+so a byte that the host drives after edge h is sampled by the first instance
+at edge h + 1, by the second at h + 10, and by the host at h + 19. The host addresses a node by position, with hop count 0 for the
 first instance after it and 1 for the second. The ring ports are registered
 at both ends, so the link between the instances is one flip-flop to
 flip-flop path on ring_clk.

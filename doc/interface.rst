@@ -197,8 +197,9 @@ v[a] of that vertex. ``attr_last`` marks the last beat of a batch.
 * Vertex i of a batch runs in lane i / 4 as its vertex i mod 4. Vertices
   that the batch does not hold run with stale inputs and are not exported.
 * Each lane's input buffer has two halves. Batches fill them in turn.
-  ``attr_ready`` is low while the half that the next batch needs is still
-  in use by an earlier batch.
+  While the half that the next batch needs is still in use by an earlier
+  batch, the block takes at most two beats of that batch, which wait in the
+  skid buffer, and ``attr_ready`` then stays low until the half is free.
 
 Export
 ------
@@ -275,7 +276,9 @@ takes a beat of each.
   high for one cycle, and after a beat is taken it stays low until that
   beat's ``attr_last`` has been examined. No beat can then follow the last
   beat of the open batch, so the load is never starved, and while RUN is 1
-  it never hangs on an accepted batch that cannot complete.
+  it never hangs on an accepted batch that cannot complete. An attribute
+  beat taken at the edge that samples ``ld_valid`` high, or at the next
+  edge, can still open a batch, which goes before the load.
 * ``ld_ready`` rises once every batch taken before the load has been
   exported and the block is idle. The load's beats are then taken at one
   per cycle, and ``attr_ready`` stays low.
@@ -390,9 +393,15 @@ frame refused, with no effect on any register, when:
 * the core is in reset (the node watches the core reset synchronized into
   ring_clk), or
 * its previous access has not finished its handshake (a frame to the same
-  node that starts fewer than 8 ring_clk cycles after the previous one's
-  start may be refused), or
+  node that starts fewer than 8 ring_clk cycles after the start of the
+  previous frame to this node, taken or refused, may be refused), or
 * the acknowledge has not arrived in time for the forwarded byte 0.
+
+A frame to this node whose start byte is sampled from eight ring_clk cycles
+before the core enters reset until the first ring_clk edge after it leaves
+reset may be refused. One sampled in the core reset more than two ring_clk
+edges before that edge is refused, and one sampled at that edge or later is
+taken.
 
 The ring needs clk to run at least four times as fast as ring_clk. Then
 every access that is not refused for the first two reasons is taken. With a
@@ -456,9 +465,10 @@ either bit clears it, writing 0 leaves it. A flag set in the same cycle as
 its clearing write stays set.
 
 A register read returns the value at the clk edge at which the core
-performs the access. A write to CONTROL.RUN takes effect at the next batch
-start decision. A batch that has started runs to its end whatever RUN
-becomes.
+performs the access. STATUS and BATCHES follow the port transfers that
+change them within four clk cycles. A write to CONTROL.RUN takes effect at
+the next batch start decision. A batch that has started runs to its end
+whatever RUN becomes.
 
 Resets
 ------
@@ -497,6 +507,9 @@ first plain flip-flop, one edge ahead of the rest.
        ring_clk edge after the rise or later. Earlier frames are dropped.
 
 Each reset must be held low for at least two cycles of its running clock.
+
+The core needs neither ring_clk nor ring_rst_n. With the ring stopped,
+CONTROL keeps its reset value and no register access is performed.
 
 Revision C
 ----------

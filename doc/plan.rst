@@ -202,7 +202,8 @@ The fields are our own.
      - flow operation (table below)
    * - 77:76
      - cond
-     - 0 always, 1 if b[k], 2 if not b[k], 3 always
+     - 0 always, 1 if b[k], 2 if not b[k], 3 always. Read by JUMP, CALL
+       and RETURN. The other flow operations ignore it.
    * - 81:78
      - k
      - boolean index for cond; bits 79:78 select i[0..3] for LOOP
@@ -378,7 +379,7 @@ rules, which the reference model follows bit for bit:
   exponent) is below 2^-126 is flushed to a zero of its sign. Overflow
   rounds to infinity.
 * Every NaN result is the canonical quiet NaN 0x7FC00000. Input NaNs are
-  not propagated. inf x 0, inf - inf and any NaN input give it. MIN and
+  not propagated. MOV, SEL and the scalar MOV copy a NaN's bits. inf x 0, inf - inf and any NaN input give it. MIN and
   MAX give it when either input is NaN. Comparisons with a NaN are false,
   except SNE, which gives 1.0.
 * MUL is computed as a x b + (-0) and ADD as a x 1.0 + b on the fused

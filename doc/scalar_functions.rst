@@ -68,7 +68,8 @@ The float rules are those of the vec4 slot, with one difference in rounding.
   truncation where the result's binade is fixed. I2F rounds to nearest even.
 * A float result below 2^-126 is a zero of its sign. A result of 2^128 or
   more is an infinity of its sign.
-* Every NaN result is the canonical 0x7FC00000.
+* Every NaN result is the canonical 0x7FC00000. MOV, SEL and the scalar
+  MOV copy a NaN's bits.
 
 In the definitions below, s, e and m are the sign, biased exponent and
 fraction fields of the operand after flushing, and M = 2^23 + m is the
