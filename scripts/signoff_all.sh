@@ -12,6 +12,7 @@ FAST_ECO=build/ginan_vs_fast_eco
 ECO_METAL=build/ginan_vs_eco_metal
 mkdir -p "$LOG"
 passed=0
+missed=0
 failed=0
 broken=""
 
@@ -41,6 +42,10 @@ item() {
   if [ "$status" -eq 0 ] && [ -n "$figure" ]; then
     printf 'pass  %-16s %s (%s)\n' "$name" "$figure" "$took"
     passed=$((passed + 1))
+  elif [ "$status" -eq 3 ] && [ -n "$figure" ]; then
+    # exit 3: a target missed and listed in signoff/pending, so the design is not signed off
+    printf 'miss  %-16s %s (%s, listed in signoff/pending)\n' "$name" "$figure" "$took"
+    missed=$((missed + 1))
   else
     [ -n "$figure" ] || figure=$(grep -v '^\s*$' "$log" | tail -1 | tr -s ' ' | cut -c1-120)
     printf 'FAIL  %-16s %s (%s, exit %d, see %s)\n' "$name" "$figure" "$took" "$status" "$log"
@@ -48,6 +53,10 @@ item() {
     broken="$broken $name"
   fi
 }
+
+# FUNCTION
+# One vertex per N cycles for straight programs below and on the rate condition.
+item throughput - - "^row A=1 E=1 N=1" tests/run_throughput.sh
 
 # LAYOUTS
 item flow - "$BASE/reports/6_final.log" "^worst (setup|hold) slack" make final
@@ -150,5 +159,5 @@ for run in "${runs[@]}"; do
   fi
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, $missed listed misses, $failed failed"
+[ "$failed" -eq 0 ] && [ "$missed" -eq 0 ]

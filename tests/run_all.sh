@@ -18,10 +18,16 @@ mkdir -p "$LOG"
 step() {
   local name=$1
   shift
-  local start=$SECONDS text
+  local start=$SECONDS text status
   echo "$name" >> "$LOG/started"
-  if "$@" > "$LOG/$name.log" 2>&1; then
+  "$@" > "$LOG/$name.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ]; then
     text="pass  $name ($((SECONDS - start)) s)"
+  elif [ "$status" -eq 3 ] && [[ "$name" == throughput* ]]; then
+    # exit 3: a miss that signoff/pending lists, which does not fail the command
+    text="miss  $name ($((SECONDS - start)) s, listed in signoff/pending, see $LOG/$name.log)"
+    text+=$'\n'$(grep "^row .*MISS" "$LOG/$name.log" | head -1 | sed 's/^/      /')
   else
     text="FAIL  $name ($((SECONDS - start)) s, see $LOG/$name.log)"
     text+=$'\n'$(tail -5 "$LOG/$name.log" | sed 's/^/      /')
@@ -40,6 +46,7 @@ lanes=$!
   step unit make unit THREADS="$LANE_THREADS"
   step bench make bench THREADS="$LANE_THREADS"
   step bench-sim make bench-sim
+  step throughput env THREADS="$LANE_THREADS" tests/run_throughput.sh
   step coverage signoff run signoff/ginan_vs.toml --only coverage -j "$LANE_THREADS" --out build/signoff/coverage
   step metal-bench make metal-bench
 ) &
@@ -132,6 +139,7 @@ while read -r name; do
   fi
 done < "$LOG/started"
 passed=$(grep -c "^pass" "$LOG/results")
+missed=$(grep -c "^miss" "$LOG/results")
 failed=$(grep -c "^FAIL" "$LOG/results")
-echo "$passed passed, $failed failed"
+echo "$passed passed, $missed listed misses, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # TESTS
-.PHONY: unit reset-xprop cases bench bench-sim mutants
+.PHONY: unit reset-xprop cases bench bench-sim mutants throughput throughput-case
 
 unit:
 	THREADS=$(THREADS) tests/run_unit.sh
@@ -11,11 +11,19 @@ reset-xprop:
 cases:
 	python3 model/make_cases.py
 
+throughput-case:
+	python3 tests/unit/gen_throughput_case.py
+
 bench:
 	signoff run signoff/ginan_vs.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 bench-sim:
 	tests/run_bench_sim.sh
+
+# Straight programs below and on the rate condition. A miss that signoff/pending lists exits 3 from the script, which
+# make reports as an error.
+throughput:
+	THREADS=$(THREADS) tests/run_throughput.sh
 
 mutants:
 	signoff run signoff/ginan_vs.toml --only mutants -j $(THREADS) --out build/signoff/mutants
