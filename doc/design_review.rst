@@ -55,7 +55,9 @@ design.json, revision C's in its patched copy.
        half exported; an input half is freed after both lanes' last read;
        the rate condition 8 max(A, E) + 24 <= 8N is stated.
      - bench runs ``+test=handover``, ``+test=workload`` (FIGURE
-       vertex_cycles_per_bundle)
+       vertex_cycles_per_bundle); ``make throughput`` measures the
+       shortfall below the condition, which stays open (2.44 cycles per
+       vertex at N = A = E = 1)
    * - 4
      - The south leg under the notch (about 10,240 um2) cannot take lane 1
        (about 9,500 um2 before halos and hold buffers) while the south-west

@@ -328,6 +328,15 @@ handover overhead (pipeline into lane 1, freeing of halves and the export
 read pipeline). The testbench's workload program meets this with N = 8 and
 A = E = 4.
 
+Below the condition the overhead is not hidden, and the block does not
+sustain one vertex per N cycles. For the straight programs that ``make
+throughput`` runs (the last attribute read in the last bundle), the
+measured mean interval is the largest of 8N, 4 (N + E) + 11.5 and
+4 (N + A) + 5 cycles per batch. Two batches share each buffer's halves, so
+an output half holds a batch through its run, the pipeline tail and its 8E
+export beats in two intervals. N = A = E = 1 takes 19.5 cycles per batch,
+2.44 cycles per vertex.
+
 Both slots writing one component
 --------------------------------
 

@@ -270,3 +270,12 @@ the first column.
      - 0
      - 0
      - 24,180; 24,292; 24,339; 24,445
+   * - 16_throughput
+     - efd6070
+     - RTL simulation, straight programs below and on the rate condition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
